@@ -181,9 +181,11 @@ ci:
 # SIGN-OFF
 # Every stage from a clean checkout to the ECO's GDS and the views, then the sign-off command and
 # the own checks. Each runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_ARGS passes options to the sign-off command, such as --record.
+SIGNOFF_ARGS ?=
 signoff: views
 	status=0; \
-	signoff run signoff/kv_slice.toml || status=1; \
+	signoff run signoff/kv_slice.toml $(SIGNOFF_ARGS) || status=1; \
 	for check in bench-8 reset-x scan-shift-final check-floorplan-final clock-check; do \
 	  $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; exit $$status

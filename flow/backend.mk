@@ -19,8 +19,7 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW_DIR)/final.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_FLOW_DIR)/final_timing.tcl
 
 # ECO
-export ECO_FROM = base
-export ECO_HOLD_SLACK_MARGIN = 15
+export ECO_HOLD_SLACK_MARGIN = 5
 
 # REPORTS
 export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/kv_slice.func.sdc

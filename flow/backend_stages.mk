@@ -4,6 +4,7 @@
 # in the eco variant.
 ROUTE_CORES ?= 8
 REPORT_CORNERS := slow typical fast
+ECO1 := $(ORFS) FLOW_VARIANT=eco1
 ECO := $(ORFS) FLOW_VARIANT=eco
 backend_section = $(firstword $(shell $(subst flow/config.mk,flow/backend.mk,$(call section,$(1))) | sha256sum))
 
@@ -12,7 +13,8 @@ GLOBALROUTE_HASH := $(call hash,flow/route.tcl,ROUTE,$(CTS_HASH) $(call backend_
 ROUTE_HASH := $(call hash,flow/detail_route.tcl,,$(GLOBALROUTE_HASH))
 FINAL_HASH := $(call hash,flow/final.tcl flow/final_timing.tcl scripts/clock_report.tcl \
   scripts/bus_report.tcl constraints/kv_slice.func.sdc,,$(ROUTE_HASH) $(call backend_section,FINAL REPORTS))
-ECO_HASH := $(call hash,flow/eco.tcl flow/clock_groups.tcl scripts/routed_image.tcl,,$(FINAL_HASH) $(call backend_section,ECO))
+ECO1_HASH := $(call hash,flow/eco.tcl flow/clock_groups.tcl,,$(FINAL_HASH) $(call backend_section,ECO))
+ECO_HASH := $(call hash,scripts/routed_image.tcl,,$(ECO1_HASH))
 VIEWS_HASH := $(call hash,flow/views.tcl,,$(ECO_HASH))
 
 # Clock report at each corner and bus report of a variant's final database. A clock
@@ -26,11 +28,12 @@ define layout_reports
 	  RUN_LOG_NAME_STEM=6_bus
 endef
 
-.PHONY: cts globalroute route final eco views
+.PHONY: cts globalroute route final eco1 eco views
 cts: $(STAMPS)/cts.$(CTS_HASH)
 globalroute: $(STAMPS)/globalroute.$(GLOBALROUTE_HASH)
 route: $(STAMPS)/route.$(ROUTE_HASH)
 final: $(STAMPS)/final.$(FINAL_HASH)
+eco1: $(STAMPS)/eco1.$(ECO1_HASH)
 eco: $(STAMPS)/eco.$(ECO_HASH)
 views: $(STAMPS)/views.$(VIEWS_HASH)
 
@@ -63,8 +66,18 @@ $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	$(call layout_reports,base)
 	rm -f $(STAMPS)/final.* && touch $@
 
-$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/final.$(FINAL_HASH)
-	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco NUM_CORES=$(ROUTE_CORES)
+# The ECO in two rounds, each a session with one detailed route: round 1 in the variant
+# eco1 from the base database, round 2 in the variant eco from round 1's final
+# database and extraction.
+$(STAMPS)/eco1.$(ECO1_HASH): $(STAMPS)/final.$(FINAL_HASH)
+	$(ECO1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_FROM=base ECO_ROUND=1 RUN_LOG_NAME_STEM=7_eco \
+	  NUM_CORES=$(ROUTE_CORES)
+	$(ECO1) do-6_report SKIP_REPORT_METRICS=1
+	rm -f $(STAMPS)/eco1.* && touch $@
+
+$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/eco1.$(ECO1_HASH)
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_FROM=eco1 ECO_ROUND=2 RUN_LOG_NAME_STEM=7_eco \
+	  NUM_CORES=$(ROUTE_CORES)
 	$(ECO) do-6_report do-gds SKIP_REPORT_METRICS=1
 	$(call layout_reports,eco)
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/scripts/routed_image.tcl RUN_LOG_NAME_STEM=7_routed_image \

@@ -1,25 +1,29 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # ROUTED DATABASE
-# The ECO reads the final database of the variant named by ECO_FROM and writes
-# 6_1_fill.odb of its own variant, from which the final report and the GDS are made.
+# One round of the ECO: it reads the final database and extraction of the variant named
+# by ECO_FROM and writes 6_1_fill.odb of its own variant, from which the final report,
+# its extraction and the GDS are made. Round 1 trims the clock, moves strays, buffers
+# the ports and repairs; round 2 repairs what round 1's new wires left. Each round is a
+# session of its own with one detailed route: run 9 routed two rounds in one session,
+# and its GDS then held 14,387 V1 enclosure markers spread over the whole die.
 set from $::env(RESULTS_DIR)/../$::env(ECO_FROM)
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $from/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $from/6_final.spef
-}
 set block [ord::get_db_block]
+set round $::env(ECO_ROUND)
 
 # CONSTRAINTS
-# The flow SDC is sourced again on the routed tree and its parasitics, so that the port
-# budgets take a new reference register. 6_final.sdc keeps the one chosen after the tree,
-# which on run 4's routed tree was 21 ps late at the fast corner and hid a 13 ps hold
-# miss on the stream inputs.
-set ::clock_tree_built 1
-source $::env(FLOW_SDC_FILE)
+# The flow SDC is sourced again on the routed tree and its parasitics in every round, so
+# that the port budgets take a new reference register. 6_final.sdc keeps the one chosen
+# after the tree, which on run 4's routed tree was 21 ps late at the fast corner and hid
+# a 13 ps hold miss on the stream inputs.
+proc constrain {} {
+  set ::clock_tree_built 1
+  source $::env(FLOW_SDC_FILE)
+}
 
 proc report_slack { when } {
   foreach corner $::env(CORNERS) {
@@ -28,9 +32,20 @@ proc report_slack { when } {
       [expr {1e12 * [sta::worst_slack_scene $corner min]}]]
   }
 }
-report_slack before
 
-# NETLIST BEFORE
+# PARASITICS
+# Wires are estimated first and the extraction read over them, so that the nets which
+# the repair makes get estimated wires. With the extraction alone they got none
+# (EST-0027): in run 9 a BUFx3 that the repair put in to drive 66 um to six pins read
+# 704 ps of slew once routed.
+proc load_parasitics { spef } {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# NETLIST BEFORE A ROUND
 proc cell_state { inst } {
   list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
 }
@@ -39,162 +54,266 @@ proc net_pins { net } {
   lsort [lmap pin [$net getITerms] { $pin getName }]
 }
 
-remove_fillers
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [cell_state $inst]
-}
-set nets {}
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    dict set nets [$net getName] [net_pins $net]
+proc snapshot { block } {
+  set ::eco_cells {}
+  foreach inst [$block getInsts] {
+    dict set ::eco_cells [$inst getName] [cell_state $inst]
   }
-}
-
-global_route -start_incremental
-
-# CLOCK TRIM
-# The routed tree spreads its groups wider than the placement estimate that it was
-# trimmed with, mostly where long trunk wires come out slower. The target is the
-# latest arrival that every register group of four sinks or more can reach by losing
-# its trim buffers, or the median if that is later. Late groups lose trim buffers and
-# early ones gain them. Hold is then repaired against the new tree.
-source $::env(PROJECT_FLOW_DIR)/clock_groups.tcl
-set delay_step 16.0
-lassign [clock_groups] groups kinds
-set means [group_means $groups]
-set arrivals {}
-set target 0.0
-dict for {point sinks} $groups {
-  if { [dict get $kinds $point] eq "register" } {
-    set mean [dict get $means $point]
-    lappend arrivals {*}[lrepeat [llength $sinks] $mean]
-    if { [llength $sinks] >= 4 } {
-      set target [expr {max($target, $mean - $delay_step * [trim_count $point])}]
+  set ::eco_nets {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      dict set ::eco_nets [$net getName] [net_pins $net]
     }
   }
 }
-set arrivals [lsort -real $arrivals]
-set target [expr {max($target, [lindex $arrivals [expr {[llength $arrivals] / 2}]])}]
-set added 0
-set removed 0
-dict for {point mean} $means {
-  set shift [expr {int(round(($mean - $target) / $delay_step))}]
-  if { $shift > 0 } {
-    incr removed [undelay_clock $point $shift]
-  } elseif { $shift < 0 } {
-    incr added [delay_clock $point [expr {-$shift}]]
-  }
-}
-puts [format "eco clock trim: target %.1f ps, %d buffers out, %d in" $target $removed $added]
 
-# PORT BUFFERS
-# Scan stitching joins a scan_in port straight to its first flip-flop after the flow has
-# buffered the ports, so every input that still reaches logic gets a buffer by the pin.
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if { [$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-    continue
-  }
-  set unbuffered 0
-  foreach pin [$net getITerms] {
-    if { ![string match BUF* [[[$pin getInst] getMaster] getName]] } {
-      set unbuffered 1
+proc unchanged { inst } {
+  set name [$inst getName]
+  expr {[dict exists $::eco_cells $name] && [dict get $::eco_cells $name] eq [cell_state $inst]}
+}
+
+# Every net whose pins changed, or which reaches a new, resized or moved cell.
+proc changed_nets { block } {
+  set changed {}
+  foreach inst [$block getInsts] {
+    if { [unchanged $inst] } {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set changed [$net getName] $net
+      }
     }
   }
-  if { $unbuffered } {
-    set box [$port getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -location [list $x $y] \
-      -buffer_name port_buffer -net_name port_net
-    puts "eco: [$port getName] buffered"
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { ![$net isSpecial] && (![dict exists $::eco_nets $name]
+                               || [dict get $::eco_nets $name] ne [net_pins $net]) } {
+      dict set changed $name $net
+    }
   }
+  return [dict values $changed]
 }
 
 # REPAIR
-# Slew is repaired first: run 7's routed wires left 77 pins over the 320 ps limit at the
-# slow corner, where the placement estimate had seen none.
-repair_design_helper
-
-# With the budgets measured again, run 4's worst stream input path read 0.8 ps more hold
-# slack here than at sign-off, and the typical corner is not loaded, so the ECO repairs
-# hold to a wider margin than the earlier stages.
-set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
-set_dont_use $::env(DONT_USE_CELLS)
-repair_timing_helper
-report_slack "after repair"
-
-# Only new and resized cells move: the others are locked while they are placed.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]
-       && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-# New cells keep a site from their neighbours, so that no pin beside them loses its
-# access points (DRT-1231 in detailed routing).
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+# Slew and capacitance are repaired with the flow's margin: the wires of the nets that
+# a round makes are estimated, and run 8's first round, repaired with 5%, left 28 pins
+# up to 348 ps on such nets once routed. Hold is repaired to a few ps: the worst hold
+# path at the fast corner read 0.6 ps more slack here than at sign-off on run 7's routed
+# database (-6.6 against -7.2 ps), and on that database 146 endpoints lay under 5 ps and
+# 1,217 under 15 ps, where run 7's ECO put in 1,028 buffers that its detailed route
+# could not finish.
+proc repair {} {
+  repair_design_helper
+  set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_timing_helper
 }
 
-# CHANGED NETS
-# Every net whose pins changed, or which reaches a new, resized or moved cell, loses its
-# wires and is routed again.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst] } {
-    continue
+# SLEW ON ROUTED NETS
+# repair_design judges a net by its estimated wires, so a routed net whose wires came
+# out longer stays over the limit: in run 9, five nets that the ECO had made, up to
+# 704 ps. The loads over the limit get a buffer of their own, placed among them.
+proc split_slow_nets { block } {
+  set report $::env(REPORTS_DIR)/7_eco_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set source [open $report]
+  set lines [split [read $source] \n]
+  close $source
+  set loads {}
+  foreach line $lines {
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name] } {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" || $pin eq "" } {
+      error "eco: no pin $name in the slew report"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] } {
+      foreach other [$net getITerms] {
+        if { [$other isInputSignal] } {
+          dict lappend loads [$net getName] $other
+        }
+      }
+    } else {
+      dict lappend loads [$net getName] $iterm
+    }
   }
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set changed [$net getName] $net
+  dict for {name pins} $loads {
+    set pins [lsort -unique $pins]
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set x [ord::dbu_to_microns [expr {$x / [llength $pins]}]]
+    set y [ord::dbu_to_microns [expr {$y / [llength $pins]}]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [lmap pin $pins { sta::find_pin [$pin getName] }] \
+      -location [list $x $y] -buffer_name slew_buffer -net_name slew_net
+    puts [format "eco slew: %s, %d loads by a buffer at (%.1f, %.1f)" $name [llength $pins] $x $y]
+  }
+}
+
+# DETAILED ROUTE OF A ROUND
+# Only new and resized cells move: the others are locked while they are placed. New
+# cells keep a site from their neighbours, so that no pin beside them loses its access
+# points. The changed nets lose their wires and are routed again, once: a route that
+# stops (DRT-1231, a pin without an access point, as in run 7's ECO) fails the stage.
+proc route_round { block } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [unchanged $inst] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set changed [changed_nets $block]
+  foreach net $changed {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $changed] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1 -droute_end_iter 64
+}
+
+# ROUND
+constrain
+load_parasitics $from/6_final.spef
+report_slack "round $round before"
+remove_fillers
+snapshot $block
+global_route -start_incremental
+
+if { $round == 1 } {
+  # CLOCK STRAYS
+  # A register clocked from a leaf buffer far away gets a slow clock edge over the long
+  # wire: on run 7's routed tree mid.window sat 70 um from its leaf, and its clock pin
+  # read 62.8 ps of slew at the typical corner against 60. Such a register moves to the
+  # nearest leaf that drives four register clock pins or more.
+  source $::env(PROJECT_FLOW_DIR)/clock_groups.tcl
+  set stray_distance 50.0
+  lassign [clock_groups] groups kinds
+  set leaves {}
+  dict for {point sinks} $groups {
+    if { [dict get $kinds $point] eq "register" && [string match BUF* [[$point getMaster] getName]]
+         && [llength $sinks] >= 4 } {
+      lappend leaves $point
+    }
+  }
+  proc manhattan { a b } {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {[ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]]}
+  }
+  dict for {point sinks} $groups {
+    if { [dict get $kinds $point] ne "register" } {
+      continue
+    }
+    foreach sink $sinks {
+      set inst [$sink getInst]
+      set leaf [[[$sink getNet] getFirstOutput] getInst]
+      set distance [manhattan $inst $leaf]
+      if { $distance <= $stray_distance } {
+        continue
+      }
+      set nearest $leaf
+      foreach candidate $leaves {
+        if { [manhattan $inst $candidate] < [manhattan $inst $nearest] } {
+          set nearest $candidate
+        }
+      }
+      if { $nearest ne $leaf } {
+        $sink disconnect
+        $sink connect [[$nearest getFirstOutput] getNet]
+        puts [format "eco clock stray: %s moved from %s (%.1f um) to %s (%.1f um)" [$inst getName] \
+          [$leaf getName] $distance [$nearest getName] [manhattan $inst $nearest]]
+      }
+    }
+  }
+
+  # CLOCK TRIM
+  # The routed tree spreads its groups wider than the placement estimate that it was
+  # trimmed with, mostly where long trunk wires come out slower. The target is the
+  # latest arrival that every register group of four sinks or more can reach by losing
+  # its trim buffers, or the median if that is later. Late groups lose trim buffers and
+  # early ones gain them. Hold is then repaired against the new tree.
+  set delay_step 16.0
+  lassign [clock_groups] groups kinds
+  set means [group_means $groups]
+  set arrivals {}
+  set target 0.0
+  dict for {point sinks} $groups {
+    if { [dict get $kinds $point] eq "register" } {
+      set mean [dict get $means $point]
+      lappend arrivals {*}[lrepeat [llength $sinks] $mean]
+      if { [llength $sinks] >= 4 } {
+        set target [expr {max($target, $mean - $delay_step * [trim_count $point])}]
+      }
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [expr {max($target, [lindex $arrivals [expr {[llength $arrivals] / 2}]])}]
+  set added 0
+  set removed 0
+  dict for {point mean} $means {
+    set shift [expr {int(round(($mean - $target) / $delay_step))}]
+    if { $shift > 0 } {
+      incr removed [undelay_clock $point $shift]
+    } elseif { $shift < 0 } {
+      incr added [delay_clock $point [expr {-$shift}]]
+    }
+  }
+  puts [format "eco clock trim: target %.1f ps, %d buffers out, %d in" $target $removed $added]
+
+  # PORT BUFFERS
+  # Scan stitching joins a scan_in port straight to its first flip-flop after the flow has
+  # buffered the ports, so every input that still reaches logic gets a buffer by the pin.
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if { [$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set unbuffered 0
+    foreach pin [$net getITerms] {
+      if { ![string match BUF* [[[$pin getInst] getMaster] getName]] } {
+        set unbuffered 1
+      }
+    }
+    if { $unbuffered } {
+      set box [$port getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -location [list $x $y] \
+        -buffer_name port_buffer -net_name port_net
+      puts "eco: [$port getName] buffered"
     }
   }
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { ![$net isSpecial] && (![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]) } {
-    dict set changed $name $net
-  }
-}
-foreach net [dict values $changed] {
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength [dict keys $changed]] nets to route again"
-global_route -end_incremental
 
-# DETAILED ROUTE
-# detailed_route can stop with DRT-1231 on a pin without an access point, on a net
-# that was not touched. That net loses its wires too, and routing starts again.
-set attempts 0
-while { [dict size $changed] > 0 } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1 \
-                        -droute_end_iter 64 } message]
-  set output [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  if { [incr attempts] > 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name] } {
-    error $message
-  }
-  set net [[$block findITerm $pin_name] getNet]
-  puts "eco: [$net getName] at $pin_name is routed again"
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
+repair
+split_slow_nets $block
+report_slack "round $round after repair"
+if { [llength [changed_nets $block]] > 0 } {
+  route_round $block
+} else {
+  global_route -end_incremental
+  puts "eco round $round: nothing to repair"
 }
+# Antennas are reported, not repaired: a repair would need a second detailed route.
+check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
