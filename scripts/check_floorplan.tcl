@@ -240,6 +240,12 @@ foreach inst [$block getInsts] {
 }
 judge [expr {$plain_flops == 0}] "every flip-flop is a scan flip-flop ($plain_flops plain)"
 
+# Buffers and the delay cells of hold repair (HB*) pass the scan path on unchanged.
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match BUF* $master] || [string match HB* $master]}
+}
+
 # The last flip-flop may reach its port through buffers that repair put on the long wire.
 proc reaches_port {net port depth} {
   if {$net eq "NULL" || $depth > 8} {
@@ -252,7 +258,7 @@ proc reaches_port {net port depth} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [is_buffer $inst]} {
       if {[reaches_port [[$inst getFirstOutput] getNet] $port [expr {$depth + 1}]]} {
         return 1
       }
@@ -261,7 +267,7 @@ proc reaches_port {net port depth} {
   return 0
 }
 
-# The next flip-flop on a chain, across any buffers that repair put on the hop.
+# The next flip-flop on a chain, across any buffers or delay cells that repair put on the hop.
 proc next_scan_flop {net depth} {
   if {$net eq "NULL" || $depth > 8} {
     return ""
@@ -273,7 +279,7 @@ proc next_scan_flop {net depth} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [is_buffer $inst]} {
       set found [next_scan_flop [[$inst getFirstOutput] getNet] [expr {$depth + 1}]]
       if {$found ne ""} {
         return $found
@@ -314,7 +320,7 @@ proc source_port {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![is_buffer $driver]} {
       return ""
     }
     set net [[$driver findITerm A] getNet]
