@@ -34,12 +34,12 @@ proc report_slack { when } {
 }
 
 # PARASITICS
-# Wires are estimated first and the extraction read over them, so that the nets which
-# the repair makes get estimated wires. With the extraction alone they got none
-# (EST-0027): in run 9 a BUFx3 that the repair put in to drive 66 um to six pins read
-# 704 ps of slew once routed.
+# The extraction alone: the nets that the repair makes get no wires in this view
+# (EST-0027), so round 1 sizes them as if they had none, and round 2 finds those that
+# came out over the slew limit once routed. Estimating the wires first and reading the
+# extraction over them stopped the first repair with EST-0104 (inconsistent parasitics
+# state) once global_route -start_incremental had run.
 proc load_parasitics { spef } {
-  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
