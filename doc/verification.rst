@@ -54,14 +54,14 @@ These cover what the sign-off command does not measure. Each is run by ``make`` 
      - Icarus, zero delay: a random pattern shifted through all eight chains of the placed or the final netlist, each bit checked at the far end with the inversion of every SDFH stage
      - a chain list one flip-flop short
    * - ``make check-floorplan``, ``make check-floorplan-final``
-     - outline, starting utilization, keep-out (no cell, no supply shape on M1 to M5), macro rows and orientations, pin channels, pin sides and order, scan chains and enables, SLVT share, routing layers
+     - outline, starting utilization, keep-out (no cell, no supply shape on M1 to M5), macro rows and orientations, pin channels, pin sides and order, scan chains (traced through buffers and delay cells) and enables, SLVT share, routing layers
      - the placed database with one macro moved into the keep-out
    * - ``make clock-check``
      - the clock reports of the ECO stage at the slow, typical and fast corners: insertion delay, the macros' clock arrival against the registers', and skew among the register clock pins at most 50 ps
      - the slow corner's report with a skew limit of 1 ps
 
 In run 7 the ECO did not finish routing, so the scan shift, the floorplan check and the clock reports ran on the routed database before the ECO (run 7a), and passed. The clock check's self-test failed on that database's slow corner with a 1 ps limit, as it must.
-The ``-final`` targets and ``make clock-check`` read the ECO's database and have not run on it.
+On run 9's ECO database, ``make signoff`` ran all of them: bench-8, the four-state reset check, the scan shift (520 bits through eight chains) and the clock reports passed, and the floorplan check failed chain 2 after 112 flip-flops, because its trace followed only BUF cells and hold repair had put an HB delay cell on a scan hop. The trace now follows both, and the check passed on that database; its self-test still fails.
 
 Clock pin slew and the port registers' offsets from the mean arrival are judged by the sign-off command's clocks check, and the SDC sets no slew limit on clock paths, so the clock reports leave them out.
 ``make drop-estimate`` gives the static drop of the placed database before routing, with 2.5 mW in each macro and the cells' power of the last sign-off run spread by area. It is an estimate and judges nothing.

@@ -69,27 +69,43 @@ Run 9 ran the rounds in one OpenROAD session, extracting with OpenRCX between th
     [INFO RSZ-0034] Found 22 slew violations.
     eco round 3: nothing to repair
 
-The final report agreed (setup 6.4 ps at the slow corner, hold 5.1 ps at the fast one), and so did sign-off: ``make signoff SIGNOFF_ARGS="--record --out build/signoff-r9"`` passed slack in both modes at every corner, the clocks check (clock pin slew 43.6 ps at the typical corner in run 8), and the port buffers.
-It failed three items::
+The final report agreed (setup 6.4 ps at the slow corner, hold 5.1 ps at the fast one), and so did sign-off: ``make signoff SIGNOFF_ARGS="--record --out build/signoff-r9"`` found no miss in slack (both modes, every corner), clocks or port buffers; it failed their pending rows only because nothing failed under them.
+It failed slew, routing, DRC and LVS, and ``make signoff`` failed the floorplan check::
 
     fail slew/func/SS: 38 pins over; worst _119644_/B 0.7043 ns (at most 0.32), _115236_/B 0.4583 ns (at most 0.32)
-    fail gds/wires: 2 wires, vias or pins of the database are missing from the GDS: on M2 at 146.496 38.457 um, on M2 at 142.494 48.483 um
+    fail rules/Min_Area/M2: 20151 in .../routing/violations.txt: _000000_ at 15.237 1.395 um, ...
+         note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
     fail rule/V1.M2.EN.2: 14387 of 'enclosure of V1 by M2 on one side : 5nm' at (215.22, 41.46) in kv_slice, ...
+    fail gds/wires: 2 wires, vias or pins of the database are missing from the GDS: on M2 at 146.496 38.457 um, ...
+    FAIL  chain 2 from scan_in[2] to scan_out[2], 112 flip-flops
 
-with M2.S.6 (396), M3.S.6 (2,259), V1.S.3 (22), M4.S.2 (4) and one M2.S.2 and M3.S.2 beside them.
+with corner spacing markers on M2 to M7 in the routing check and M2.S.6 (396), M3.S.6 (2,259), V1.S.3 (22) and M4.S.2 (4) in DRC beside them.
+The scan shift simulation on the same netlist passed all eight chains (520 bits), as did bench-8, the four-state reset check and the clock reports.
 
 Diagnosis.
+The routing and DRC markers cover the whole die, not only the nets that the ECO changed: the in-session extraction between the rounds (``extract_parasitics``) dropped the router's patch wires from every net, as sign-off's note says, and the database was written after it.
+Run 8, which extracted nothing in its session, was clean in routing, DRC and LVS.
+The floorplan check's chain trace stopped at an HB delay cell that hold repair had put on a scan hop; it followed only BUF cells, and now follows both.
 The slew misses lie on five nets that the ECO had made, ``net14841`` the worst: a BUFx3 (``wire14850``) drives 66 um to six pins, and its extracted net holds 56 fF and 9 kohm, several times the wire that the placement estimate gives (80 ps of slew).
 With the extraction read alone, the repair had no estimate for the nets it made (EST-0027, "Using wire load models") and sized them as if they had no wire; in later rounds it found the routed misses but judged the nets by its estimate and left them.
-Run 8, with one detailed route in its session, was clean in DRC and LVS; run 9's markers cover the whole die, not only the nets it changed, and appeared with the second detailed route in one session.
-The block's via definitions were the same 17 in both databases, so the cause inside the router was not found; the ECO now routes once a session.
 
-Fixes, checked by a trial on run 9's result (no route): the extraction is read over placement estimates, so that new nets get estimated wires, and the loads still over the limit after ``repair_design`` get a buffer by them.
-The trial found the five nets and left no pin over the limit in its own view::
+Fixes.
+The ECO stage now runs two rounds, each a session of its own with one detailed route and no extraction: round 1 in the variant ``eco1`` from the base database, round 2 in the variant ``eco`` from round 1's final database and the extraction that the final report makes after writing it.
+After ``repair_design``, the loads still over the slew limit in the extracted view get a buffer placed among them.
+A route that stops now fails the stage instead of starting again in the same session, and antennas are reported, not repaired.
+The ECO script's header gives the second detailed route in one session as the reason for one round a session; the routing check's note points to the in-session extraction instead, and the comment is to be corrected with the next change to the script.
 
+Reading the extraction over placement estimates, so that new nets would get estimated wires, was tried and dropped: it stopped round 1 with EST-0104 (inconsistent parasitics state) after the clock stray edit, and a trial of round 2 on run 9's database stopped the same way in ``repair_design`` once ``global_route -start_incremental`` had run.
+A trial of round 2 on run 9's database with the extraction alone (no route) found six nets and left no pin over the limit in the session's view, with slack unchanged::
+
+    [INFO RSZ-0034] Found 22 slew violations.
     eco slew: net14841, 5 loads by a buffer at (66.8, 25.0)
     eco slew: net14777, 22 loads by a buffer at (104.2, 68.2)
-    violations after split: 0
+    eco round 2 after repair, slow: setup 6.4 ps, hold 14.4 ps
+    eco round 2 after repair, fast: setup 238.8 ps, hold 5.1 ps
+    probe: 16 changed nets
 
-The ECO stage now runs two rounds, each a session of its own with one detailed route: round 1 in the variant ``eco1`` from the base database, round 2 in the variant ``eco`` from round 1's final database and its extraction.
-A route that stops now fails the stage instead of starting again in the same session, and antennas are reported, not repaired.
+Run 10: two rounds, a session each
+----------------------------------
+
+Run 10 is the committed ECO stage at commit a3baf80 on run 7's routed database.
