@@ -109,3 +109,56 @@ Run 10: two rounds, a session each
 ----------------------------------
 
 Run 10 is the committed ECO stage at commit a3baf80 on run 7's routed database.
+Round 1 (variant ``eco1``) made the same edits as run 9's first round and routed 564 nets in 46 minutes on 8 threads (peak 28.1 GB; 7,088 violations after the first pass, 0 after the seventh)::
+
+    eco round 1 before, slow: setup -33.0 ps, hold -1.9 ps
+    eco round 1 before, fast: setup 268.4 ps, hold -5.2 ps
+    eco clock stray: mid.window$_SDFF_PP0_ moved from clkbuf_leaf_15_clk_regs (69.8 um) to clkbuf_leaf_14_clk_regs (4.2 um)
+    eco clock trim: target 381.3 ps, 3 buffers out, 90 in
+    eco: scan_in[4] buffered
+    eco: scan_in[5] buffered
+    [INFO RSZ-0038] Inserted 140 buffers in 145 nets.
+    [INFO RSZ-0032] Inserted 41 hold buffers.
+    eco round 1 after repair, slow: setup 2.9 ps, hold 16.2 ps
+    eco round 1 after repair, fast: setup 261.0 ps, hold 5.2 ps
+    eco: 564 nets to route again
+
+Its final report read nearly what run 9's second round had read before its repair (-127.4 against -123.9 ps of setup at the slow corner): the nets that round 1 had made, once routed, broke slack and slew.
+Round 2 (variant ``eco``) repaired them from the extraction of round 1's final database::
+
+    eco round 2 before, slow: setup -127.4 ps, hold 14.3 ps
+    eco round 2 before, fast: setup 238.8 ps, hold -6.0 ps
+    [INFO RSZ-0034] Found 56 slew violations.
+    [INFO RSZ-0038] Inserted 15 buffers in 50 nets.
+    [INFO RSZ-0032] Inserted 19 hold buffers.
+    eco slew: net14841, 5 loads by a buffer at (66.8, 25.0)
+    eco slew: net14777, 22 loads by a buffer at (104.2, 68.2)
+    (and five more nets of one or two loads)
+    eco round 2 after repair, slow: setup 6.9 ps, hold 14.3 ps
+    eco round 2 after repair, fast: setup 238.8 ps, hold 5.0 ps
+    eco: 134 nets to route again
+
+The hold figures before each round differ from run 9's (-5.2 against -6.6 ps at the fast corner before round 1) because this script sources the SDC before it reads the extraction, so the port budgets take their reference register from the unextracted tree; run 9 read the extraction first.
+This is to be put back in the next change to the script.
+
+Round 2 routed its 134 nets with no violation left, and the final report read setup 6.8 ps at the slow corner and hold 5.2 ps at the fast one.
+
+Sign-off, ``signoff run signoff/kv_slice.toml --record --out build/signoff-r10``, gave SIGNOFF OPEN with 27 checks passed and written to ``runs/signoff.csv``:
+
+============= ======= ======================================================================================
+Check         Result  Figure
+============= ======= ======================================================================================
+slack         pass    setup +6.8 ps (func, SS), +5.46 ns (shift); hold +3.1 ps (func, FF), +14.6 (SS), +9.7 (TT)
+clocks        pass    clock pin slew 44.2 ps at TT against 60; port registers within 19.8 ps of the mean
+electrical    open    2 pins over 320 ps at SS (332 ps at _082138_/B, 327 ps at wire14941/Y), none at TT and FF
+routing       pass    no violation, no open, no short
+drc, lvs      pass    no marker beyond the stock classes; layout matches the netlist
+ir            pass    1.79% on VDD and VSS (12.6 mV)
+power         pass    190.9 mW on the workload (an estimate: typical-only macro view)
+gatesim/equiv pass    all nine runs on both netlists; final netlist equal to synthesis and RTL
+============= ======= ======================================================================================
+
+``make views`` wrote the views from this database, one session a corner (``views slow: setup 12.7 ps, hold 0.8 ps`` with the function mode's SDC without its driving cell), and ``make scan-shift-final check-floorplan-final clock-check`` passed: 520 bits through the eight chains, SLVT 4.3% of 68,561 cells, clock skew 31.7, 35.7 and 39.1 ps at the slow, typical and fast corners.
+
+The two slew pins lie on nets that round 2 made and sized with no wires in its view; a third round would buffer them.
+Not done: ``make signoff`` from a clean checkout; it ran in run 9 on this build from the ECO on, and its stages before the ECO were built in run 7.

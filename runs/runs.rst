@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is in ps at the slow corner, hold at the fast corner, with the flow's constraints, except for the sign-off figures of runs 4, 7a, 8 and 9.
+One row for each run that decided something. Slack is in ps at the slow corner, hold at the fast corner, with the flow's constraints, except for the sign-off figures of runs 4, 7a, 8, 9 and 10.
 Placed figures use placement parasitics and ideal clocks. A run's commit is the first one that holds all of its files.
 
 ==== ========= ========== ======== ======= ======== ======== ======== ====== ======== ====== ==============================================
@@ -17,6 +17,7 @@ Run  Commit    Stage      Cells    WNS     TNS      Hold     Overflow DRC    Are
 7    df33b20   ECO        68,880   +2.9    0        +15.0    --       --     --       --     ECO repaired, its detailed route unfinished
 8    --        ECO        68,880   +3.7    0        -5.7     --       0      --       --     one round, margins 5; sign-off figures; 28 slew pins
 9    --        ECO        68,880   +6.4    0        +5.1     --       14,387 7,507    --     three rounds in one session; sign-off figures
+10   a3baf80   ECO        68,880   +6.8    0        +3.1     --       0      7,508    --     two rounds, a session each; SIGNOFF OPEN, 2 slew pins
 ==== ========= ========== ======== ======= ======== ======== ======== ====== ======== ====== ==============================================
 
 Cells are the synthesized count. Run 3 (*) was synthesized while the decoder was being changed, so its netlist does not hold the decoder of any commit; run 4 routes it. Area is standard-cell area without fill and taps; utilization counts cells, taps and macros over the core.

@@ -7,42 +7,42 @@ It is one flat block in ASAP7 at 941 ps (1.0625 GHz), with a functional mode and
 
 ![Routed layout](doc/figures/kv_slice_routed.png)
 
-The picture shows run 7's routed database before the ECO (run 7a) on M2 to M7, drawn by `scripts/routed_image.tcl`: the four macro columns of facing pairs, the stream lanes on M6 (light blue) running east-west over the macro rows, the keep-out for the chip's monitor at 40% of the length, and the stations at the west and east edges.
+The picture shows run 10's routed database after the ECO on M2 to M7, drawn by `scripts/routed_image.tcl`: the four macro columns of facing pairs, the stream lanes on M6 (light blue) running east-west over the macro rows, the keep-out for the chip's monitor at 40% of the length, and the stations at the west and east edges.
 
 ## Targets and results
 
-Run 7 is the whole flow at commit df33b20, from synthesis to the routed database. Its ECO did not finish routing, so the figures are those of the whole sign-off run on the routed database before the ECO (run 7a), recorded in `runs/signoff.csv`. Runs are described in [runs](runs/runs.rst).
+Run 10 is run 7's routed database (the whole flow at commit df33b20) with the ECO stage of commit a3baf80 in two rounds, judged by the whole sign-off run (`make signoff SIGNOFF_ARGS=--record`), whose figures are in `runs/signoff.csv`. Runs are described in [runs](runs/runs.rst).
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| 941 ps, setup at SS with 5% OCV and 30 ps uncertainty | -33.0 ps, 18 endpoints, segment 2 inserts into X (func); +5.48 ns in shift | 7a, df33b20 | open |
-| Hold at every corner, 8 ps uncertainty | -7.2 ps at FF, -3.5 ps at SS, on scan and stream inputs; +9.2 ps at TT | 7a, df33b20 | open |
-| Stream latency at most 4 cycles | 3 cycles, bench on RTL and on the final netlist | 7a, df33b20 | met |
-| Read latency at most 7 cycles | 5 cycles, bench on RTL and on the final netlist | 7a, df33b20 | met |
-| One 1024-bit read and one append each cycle | 1024 and 1024 bits a cycle, sustained | 7a, df33b20 | met |
-| 3:1 outline, long axis east-west | 277.02 x 92.34 um, 3.000:1 | 7a, df33b20 | met |
-| Starting utilization 46% | 47.2% at the floorplan; 48.9% routed | 7a, df33b20 | met |
-| Keep-out 20 x 20 um at 40%: no cells, no M1 to M5 | no cell, obstructions on M1 to M5, no supply shape | 7a, df33b20 | met |
-| Pins: stream west and east at one y, control south-west | all pins on their edges, bit-major, same y | 7a, df33b20 | met |
-| Signal on M1 to M7 only | sign-off routing check, top layer M7, 0 router violations | 7a, df33b20 | met |
-| Static drop 3% a rail at 2.5 mW a macro | VDD 1.79%, VSS 1.79% (12.6 mV), pads on a 40 um grid | 7a, df33b20 | met |
-| SLVT at most 35% of cells | 4.2% of 68,250 cells | 7a, df33b20 | met |
-| Full scan, eight chains | 3,568 SDFH flip-flops in 8 chains of 446, shifted end to end on the routed netlist | 7a, df33b20 | met |
-| Clock skew, own target 50 ps | 49.6 ps at SS, 44.7 at TT, 45.7 at FF; insertion delay 340, 258, 212 ps | 7a, df33b20 | met |
-| Clock pin slew 60 ps at TT, port registers within 30 ps | 62.8 ps on one pin; port registers 28.2 ps | 7a, df33b20 | open |
-| Slew and port buffers | 77 pins over 320 ps at SS (worst 423 ps); scan_in[4] and [5] unbuffered | 7a, df33b20 | open |
-| DRC and LVS | no marker beyond stock classes; LVS matches | 7a, df33b20 | met |
-| Equivalence, final netlist against synthesis and RTL | equal to both | 7a, df33b20 | met |
-| Size, planned 48,000 cells | 68,880 synthesized (limit 96,000) | 7a, df33b20 | met |
-| Power on the workload | 190.3 mW, of it 132.2 mW in the macros; an estimate (typical-only macro view) | 7a, df33b20 | recorded |
+| 941 ps, setup at SS with 5% OCV and 30 ps uncertainty | +6.8 ps (func), segment 2 insert select into X; +5.46 ns in shift | 10, a3baf80 | met |
+| Hold at every corner, 8 ps uncertainty | +3.1 ps at FF, +14.6 ps at SS, +9.7 ps at TT (func); +5.2, +14.6, +9.7 ps in shift | 10, a3baf80 | met |
+| Stream latency at most 4 cycles | 3 cycles, bench on RTL and on the final netlist | 10, a3baf80 | met |
+| Read latency at most 7 cycles | 5 cycles, bench on RTL and on the final netlist | 10, a3baf80 | met |
+| One 1024-bit read and one append each cycle | 1024 and 1024 bits a cycle, sustained | 10, a3baf80 | met |
+| 3:1 outline, long axis east-west | 277.02 x 92.34 um, 3.000:1 | 10, a3baf80 | met |
+| Starting utilization 46% | 47.2% at the floorplan; standard cells 7,508 um2 after the ECO | 10, a3baf80 | met |
+| Keep-out 20 x 20 um at 40%: no cells, no M1 to M5 | no cell, obstructions on M1 to M5, no supply shape | 10, a3baf80 | met |
+| Pins: stream west and east at one y, control south-west | all pins on their edges, bit-major, same y | 10, a3baf80 | met |
+| Signal on M1 to M7 only | sign-off routing check passes, top layer M7 | 10, a3baf80 | met |
+| Static drop 3% a rail at 2.5 mW a macro | VDD 1.79%, VSS 1.79% (12.6 mV), pads on a 40 um grid; an estimate (typical-only macro view) | 10, a3baf80 | met |
+| SLVT at most 35% of cells | 4.3% of 68,561 cells | 10, a3baf80 | met |
+| Full scan, eight chains | 3,568 SDFH flip-flops in 8 chains of 446, shifted end to end on the final netlist | 10, a3baf80 | met |
+| Clock skew, own target 50 ps | 31.7 ps at SS, 35.7 at TT, 39.1 at FF; insertion delay 355, 269, 221 ps | 10, a3baf80 | met |
+| Clock pin slew 60 ps at TT, port registers within 30 ps | 44.2 ps; port registers within 19.8 ps | 10, a3baf80 | met |
+| Slew 320 ps and port buffers | 2 pins over at SS (332 and 327 ps), none at TT and FF; every input buffered | 10, a3baf80 | open |
+| DRC and LVS | no marker beyond stock classes; LVS matches | 10, a3baf80 | met |
+| Equivalence, final netlist against synthesis and RTL | equal to both | 10, a3baf80 | met |
+| Size, planned 48,000 cells | 68,880 synthesized (limit 96,000) | 10, a3baf80 | met |
+| Power on the workload | 190.9 mW; an estimate (typical-only macro view) | 10, a3baf80 | recorded |
 
 ## Status
 
-The design is **not signed off**: the whole sign-off run on run 7a gives SIGNOFF OPEN (25 checks passed; slack, clocks and electrical open), and every miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**: the whole sign-off run on run 10 gives SIGNOFF OPEN, with 27 checks passed and one open. The open item is electrical: two pins over the 320 ps slew limit at the slow corner, on nets that the ECO's second round made. It is listed in `signoff/pending` with its figure and cause.
 
-Closed: the specification and interface, the RTL at full size with `NUM_BANKS` = 16, the testbench (all nine runs pass, 100% line and branch coverage, mutants 93% and 90% of control), the flow from synthesis through detailed routing with no router violation, DRC and LVS, equivalence with the RTL, the latencies, throughput, outline, keep-out, pins, layers, scan and Vt share, and the static drop, which the dense M8 and M9 grid brought from 12.0% (run 4) to 1.79%.
+Closed: the specification and interface, the RTL at full size with `NUM_BANKS` = 16, the testbench (all nine runs pass, 100% line and branch coverage, mutants 93% and 90% of control), the flow from synthesis through detailed routing and the ECO, setup and hold in both modes at every corner, the clocks, DRC and LVS, equivalence with the RTL, the latencies, throughput, outline, keep-out, pins, layers, scan, Vt share and the static drop. The own checks pass on run 10's database: scan shift through all eight chains, the floorplan and scan targets, the clock reports, bench-8 and the four-state reset check. The hand-off views (`make views`) are written from run 10's database, one session a corner.
 
-Open: setup at the slow corner (-33.0 ps into X), hold on the scan and stream inputs (-7.2 ps), 77 pins over the slew limit, one clock pin 2.8 ps over its slew limit, and two unbuffered scan inputs. The ECO stage repairs all of these in the flow's view (setup +2.9 ps, hold +15.0 ps after the repair), but its detailed route did not converge within the session, so the hand-off views and a whole `make signoff` from a clean checkout are open too.
+Open: the two slew pins; a whole `make signoff` from a clean checkout, which has run from the ECO stage on only (run 10 on run 7's build); and in the ECO script, the SDC is sourced before the extraction is read, so its port budgets take their reference register from the unextracted tree (sign-off measures them again and passed).
 
 RTL freeze is declared: the RTL is frozen as of run 7 (Specification, RTL freeze), and the bus plan as built is frozen with it. Later RTL changes need a reason from a report, a review or a failing test.
 
