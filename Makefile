@@ -14,7 +14,7 @@ section = awk '/^\# [A-Z]+$$/ { on = index(" $(1) ", " " $$2 " ") > 0 } on' flow
 hash = $(firstword $(shell { cat $(sort $(wildcard $(1))) /dev/null; $(call section,$(2)); echo $(3); } | sha256sum))
 
 SYNTH_HASH := $(call hash,rtl/*.sv constraints/kv_slice.flow.sdc,DESIGN SYNTHESIS)
-FLOORPLAN_HASH := $(call hash,flow/outline.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl \
+FLOORPLAN_HASH := $(call hash,flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl \
   flow/macros.tcl flow/pdn.tcl flow/post_pdn.tcl,FLOORPLAN,$(SYNTH_HASH))
 PLACE_HASH := $(call hash,flow/place.tcl flow/scan_stitch.tcl,PLACEMENT,$(FLOORPLAN_HASH))
 GRT_HASH := $(call hash,flow/route.tcl flow/global_route.tcl scripts/congestion.* \
@@ -33,9 +33,7 @@ $(STAMPS)/synth.$(SYNTH_HASH):
 	mkdir -p $(STAMPS) && rm -f $(STAMPS)/synth.* && touch $@
 
 $(STAMPS)/floorplan.$(FLOORPLAN_HASH): $(STAMPS)/synth.$(SYNTH_HASH)
-	$(ORFS) do-floorplan CORE_UTILIZATION= \
-	  DIE_AREA="$$(tclsh flow/outline.tcl $(REPORTS)/synth_stat.txt die)" \
-	  CORE_AREA="$$(tclsh flow/outline.tcl $(REPORTS)/synth_stat.txt core)"
+	$(ORFS) do-floorplan
 	rm -f $(STAMPS)/floorplan.* && touch $@
 
 $(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -66,6 +64,8 @@ RTL_FILES := rtl/kv_pkg.sv $(filter-out rtl/kv_pkg.sv,$(sort $(wildcard rtl/*.sv
 CELL_MODELS := $(SIM)/asap7_cells.v
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+FIXED_OUTLINE := CHECK_DIE_AREA="$$(sed -n 's/^export DIE_AREA = //p' flow/config.mk)" \
+  CHECK_CORE_AREA="$$(sed -n 's/^export CORE_AREA = //p' flow/config.mk)"
 
 .PHONY: bench bench-8 reset-x reset-x-selftest scan-shift scan-shift-selftest scan-shift-final check-floorplan \
   check-floorplan-selftest check-floorplan-final clock-check clock-check-selftest drop-estimate early ci signoff
@@ -113,7 +113,7 @@ scan-shift-selftest: $(CELL_MODELS)
 
 # Floorplan and scan targets on the placed database and the flow's settings.
 check-floorplan:
-	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb \
+	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb $(FIXED_OUTLINE) \
 	  CHECK_MAX_LAYER=$$(sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/config.mk) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -121,10 +121,15 @@ check-floorplan-selftest:
 	mkdir -p $(SIM)/floorplan-bad
 	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_BAD_ODB=$(SIM)/floorplan-bad/bad.odb \
 	  $(OPENROAD) tests/cases/floorplan_macro_in_keepout.tcl > $(SIM)/floorplan-bad/make_bad.log
-	! CHECK_ODB=$(SIM)/floorplan-bad/bad.odb CHECK_FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb CHECK_MAX_LAYER=M7 \
+	! CHECK_ODB=$(SIM)/floorplan-bad/bad.odb CHECK_FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb $(FIXED_OUTLINE) CHECK_MAX_LAYER=M7 \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(SIM)/floorplan-bad/check.log
 	grep -q "FAIL  no cell in the keep-out" $(SIM)/floorplan-bad/check.log
-	@echo "check-floorplan-selftest: a macro in the keep-out fails the floorplan check, as it must"
+	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_BAD_ODB=$(SIM)/floorplan-bad/grown.odb \
+	  $(OPENROAD) tests/cases/floorplan_die_grown.tcl > $(SIM)/floorplan-bad/make_grown.log
+	! CHECK_ODB=$(SIM)/floorplan-bad/grown.odb CHECK_FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb $(FIXED_OUTLINE) \
+	  CHECK_MAX_LAYER=M7 $(OPENROAD) scripts/check_floorplan.tcl > $(SIM)/floorplan-bad/grown.log
+	grep -q "FAIL  die 0.000 0.000 277.020 92.610 um" $(SIM)/floorplan-bad/grown.log
+	@echo "check-floorplan-selftest: a macro in the keep-out, and a die one row taller, fail the floorplan check, as they must"
 
 # The same two checks on the ECO's final database.
 ECO_RESULTS := $(BUILD)/results/asap7/kv_slice/eco
@@ -134,7 +139,7 @@ scan-shift-final: $(CELL_MODELS)
 	scripts/scan_shift.sh $(SIM)/scan/final $(ECO_RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt $(CELL_MODELS)
 
 check-floorplan-final:
-	CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb \
+	CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb $(FIXED_OUTLINE) \
 	  CHECK_MAX_LAYER=$$(sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/config.mk) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 

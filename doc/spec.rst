@@ -159,8 +159,19 @@ The flow's own constraints leave ``scan_en`` free, so that shift paths get hold 
 Floorplan
 ---------
 
-With about 6,200 um\ :sup:`2` of cells and 4,494 um\ :sup:`2` of macros (sixteen of 8.36 x 33.6 um), 46% utilization needs a core of about 23,200 um\ :sup:`2`, which is 88 x 264 um at 3:1.
-The keep-out's centre lies at 40% of the length, 105.6 um from the west edge, so it spans x 95.6 to 115.6 um.
+The outline and the pin positions are a contract with the chip, which abuts 256 slices, so both are fixed at RTL freeze.
+The synthesized netlist at freeze has 11,355.6 um\ :sup:`2` of cells and macros (sixteen macros of 8.36 x 33.6 um, 4,494 um\ :sup:`2`), so 46% starting utilization needs a core of 24,686 um\ :sup:`2`.
+A die of 3H by H whose core lies 1.08 um inside every edge gives (3H - 2.16)(H - 2.16) = 24,686, H = 92.15 um, rounded up to 342 rows of 0.27 um.
+
+=============== ====================================== =================
+Item            Box (um)                               Area (um\ :sup:`2`)
+=============== ====================================== =================
+Die             0, 0 to 277.020, 92.340                25,580
+Core            1.080, 1.080 to 275.940, 91.260        24,787
+=============== ====================================== =================
+
+The flow takes both as constants (``DIE_AREA`` and ``CORE_AREA``), and the floorplan check fails on any other die or core. The die is within the 25,600 um\ :sup:`2` limit of the sign-off goals.
+The keep-out's centre lies at 40% of the length, 110.8 um from the west edge, so it spans x 100.8 to 120.8 um and y 36.17 to 56.17 um.
 
 The macros stand in four columns. Each column holds a facing pair on the north edge above a facing pair on the south edge, and each pair shares a pin channel of about 10 um.
 Two columns lie in segment 1, west of the keep-out, and two in segment 2, east of it. The read data pins are at the macro's lower end, so the north row is placed R0 or MY and the south row MX or R180, which brings them toward the middle band.

@@ -39,8 +39,13 @@ export CORNER = WC
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
-# The Makefile passes DIE_AREA and CORE_AREA from flow/outline.tcl: a die three times as long
-# as tall, with the synthesized area, macros included, at 46% of the core.
+# The outline and the pins are a contract with the chip, which abuts 256 slices, so the die
+# and the core are constants fixed at RTL freeze (Specification of the KV-cache ring slice,
+# Floorplan): 11,355.6 um2 synthesized, macros included, at 46% is a core of 24,686 um2; a
+# die of 3H by H with the core 1.08 um inside every edge gives H = 92.15 um, rounded up to
+# 342 rows of 0.27 um. The floorplan check fails on any other die.
+export DIE_AREA = 0 0 277.020 92.340
+export CORE_AREA = 1.080 1.080 275.940 91.260
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(PROJECT_FLOW_DIR)/pins.tcl
 

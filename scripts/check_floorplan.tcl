@@ -25,6 +25,21 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
 # OUTLINE
+# The die and the core are the constants fixed at RTL freeze, passed from flow/config.mk.
+foreach {name box} [list die $die core $core] {
+  set fixed $::env(CHECK_[string toupper $name]_AREA)
+  if {[llength $fixed] != 4} {
+    error "no fixed $name area: '$fixed'"
+  }
+  set found [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { um $v }]
+  set equal 1
+  foreach a $found b $fixed {
+    if {abs($a - $b) > 0.0005} {
+      set equal 0
+    }
+  }
+  judge $equal [format "%s %s um, fixed at %s um" $name [join [lmap v $found { format %.3f $v }] " "] [join $fixed " "]]
+}
 set aspect [expr {$die_width / $die_height}]
 judge [expr {abs($aspect - 3.0) < 0.03}] [format "outline %.2f x %.2f um, aspect %.3f, long axis east-west" $die_width $die_height $aspect]
 
