@@ -2,7 +2,8 @@
 # Each stage is stamped like the earlier ones, and a section of flow/backend.mk counts
 # as a section of flow/config.mk does. Reports and logs of the ECO and the views are
 # in the eco variant.
-ROUTE_CORES ?= 8
+# Detailed routes run alone, on 12 threads and about 30 GB; every other stage runs on NUM_CORES.
+ROUTE_CORES ?= 12
 REPORT_CORNERS := slow typical fast
 ECO1 := $(ORFS) FLOW_VARIANT=eco1
 ECO := $(ORFS) FLOW_VARIANT=eco
@@ -17,15 +18,16 @@ ECO1_HASH := $(call hash,flow/eco.tcl flow/clock_groups.tcl,,$(FINAL_HASH) $(cal
 ECO_HASH := $(call hash,scripts/routed_image.tcl,,$(ECO1_HASH))
 VIEWS_HASH := $(call hash,flow/views.tcl,,$(ECO_HASH))
 
-# Clock report at each corner and bus report of a variant's final database. A clock
-# report that fails does not stop the stage: make clock-check judges the reports.
+# Clock report at each corner and bus report of a variant's final database, side by side,
+# each a session of its own. A clock report that fails does not stop the stage: make
+# clock-check judges the reports. The bus report must finish.
 define layout_reports
 	for corner in $(REPORT_CORNERS); do \
 	  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl CLOCK_CORNER=$$corner \
-	    CLOCK_DB=6_final.odb RUN_LOG_NAME_STEM=6_clock_$$corner || true; \
-	done
+	    CLOCK_DB=6_final.odb RUN_LOG_NAME_STEM=6_clock_$$corner > /dev/null || true & \
+	done; \
 	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/scripts/bus_report.tcl BUS_DB=6_final.odb \
-	  RUN_LOG_NAME_STEM=6_bus
+	  RUN_LOG_NAME_STEM=6_bus; status=$$?; wait; exit $$status
 endef
 
 .PHONY: cts globalroute route final eco1 eco views
