@@ -188,7 +188,7 @@ ci:
 # the own checks. Each runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 SIGNOFF_ARGS ?=
-signoff: views
+signoff: views image
 	status=0; \
 	signoff run signoff/kv_slice.toml $(SIGNOFF_ARGS) || status=1; \
 	for check in bench-8 reset-x scan-shift-final check-floorplan-final clock-check; do \

@@ -20,6 +20,9 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_FLOW_DIR)/final_timing.tcl
 
 # ECO
 export ECO_HOLD_SLACK_MARGIN = 5
+# at most this many rounds, and a slack under this many ps counts as a miss in their checks
+export ECO_MAX_ROUNDS = 4
+export ECO_CHECK_MARGIN = 1
 
 # REPORTS
 export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/kv_slice.func.sdc

@@ -5,8 +5,8 @@
 # Detailed routes run alone, on 12 threads and about 30 GB; every other stage runs on NUM_CORES.
 ROUTE_CORES ?= 12
 REPORT_CORNERS := slow typical fast
-ECO1 := $(ORFS) FLOW_VARIANT=eco1
 ECO := $(ORFS) FLOW_VARIANT=eco
+ECO_MODES := func shift
 backend_section = $(firstword $(shell $(subst flow/config.mk,flow/backend.mk,$(call section,$(1))) | sha256sum))
 
 CTS_HASH := $(call hash,flow/pre_cts.tcl flow/cts.tcl flow/clock_groups.tcl,,$(PLACE_HASH) $(call backend_section,CTS))
@@ -14,9 +14,11 @@ GLOBALROUTE_HASH := $(call hash,flow/route.tcl,ROUTE,$(CTS_HASH) $(call backend_
 ROUTE_HASH := $(call hash,flow/detail_route.tcl,,$(GLOBALROUTE_HASH))
 FINAL_HASH := $(call hash,flow/final.tcl flow/final_timing.tcl scripts/clock_report.tcl \
   scripts/bus_report.tcl constraints/kv_slice.func.sdc,,$(ROUTE_HASH) $(call backend_section,FINAL REPORTS))
-ECO1_HASH := $(call hash,flow/eco.tcl flow/clock_groups.tcl,,$(FINAL_HASH) $(call backend_section,ECO))
-ECO_HASH := $(call hash,scripts/routed_image.tcl,,$(ECO1_HASH))
+ECO_HASH := $(call hash,flow/eco.tcl flow/eco_check.tcl flow/clock_groups.tcl constraints/kv_slice.shift.sdc,,\
+  $(FINAL_HASH) $(call backend_section,ECO))
+IMAGE_HASH := $(call hash,scripts/routed_image.tcl scripts/shrink_png.py,,$(ECO_HASH))
 VIEWS_HASH := $(call hash,flow/views.tcl,,$(ECO_HASH))
+ECO_MAX_ROUNDS := $(shell sed -n 's/^export ECO_MAX_ROUNDS = //p' flow/backend.mk)
 
 # Clock report at each corner and bus report of a variant's final database, side by side,
 # each a session of its own. A clock report that fails does not stop the stage: make
@@ -30,13 +32,13 @@ define layout_reports
 	  RUN_LOG_NAME_STEM=6_bus; status=$$?; wait; exit $$status
 endef
 
-.PHONY: cts globalroute route final eco1 eco views
+.PHONY: cts globalroute route final eco image views
 cts: $(STAMPS)/cts.$(CTS_HASH)
 globalroute: $(STAMPS)/globalroute.$(GLOBALROUTE_HASH)
 route: $(STAMPS)/route.$(ROUTE_HASH)
 final: $(STAMPS)/final.$(FINAL_HASH)
-eco1: $(STAMPS)/eco1.$(ECO1_HASH)
 eco: $(STAMPS)/eco.$(ECO_HASH)
+image: $(STAMPS)/image.$(IMAGE_HASH)
 views: $(STAMPS)/views.$(VIEWS_HASH)
 
 # The placement-level congestion check stands as grt where the Makefile has one, and
@@ -68,28 +70,66 @@ $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	$(call layout_reports,base)
 	rm -f $(STAMPS)/final.* && touch $@
 
-# The ECO in two rounds, each a session with one detailed route: round 1 in the variant
-# eco1 from the base database, round 2 in the variant eco from round 1's final
-# database and extraction.
-$(STAMPS)/eco1.$(ECO1_HASH): $(STAMPS)/final.$(FINAL_HASH)
-	$(ECO1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_FROM=base ECO_ROUND=1 RUN_LOG_NAME_STEM=7_eco \
-	  NUM_CORES=$(ROUTE_CORES)
-	$(ECO1) do-6_report SKIP_REPORT_METRICS=1
-	rm -f $(STAMPS)/eco1.* && touch $@
-
-$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/eco1.$(ECO1_HASH)
-	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_FROM=eco1 ECO_ROUND=2 RUN_LOG_NAME_STEM=7_eco \
-	  NUM_CORES=$(ROUTE_CORES)
-	$(ECO) do-6_report do-gds SKIP_REPORT_METRICS=1
+# ECO ROUNDS
+# Round N runs in the variant ecoN from the final database and extraction of round N-1
+# (round 1 from the base), then the final report extracts it and flow/eco_check.tcl
+# reads that extraction in each mode at each corner, one session each, side by side.
+# A round that leaves no setup, hold, slew, capacitance or fanout miss ends the loop,
+# and the variant eco becomes a link to it; no clean round within ECO_MAX_ROUNDS fails
+# the stage, and so does a check that does not run. A round that has run, with its
+# checks, is stamped and not run again.
+$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/final.$(FINAL_HASH)
+	@[ -n "$(ECO_MAX_ROUNDS)" ] || { echo "eco: no ECO_MAX_ROUNDS in flow/backend.mk"; exit 1; }
+	[ -e $(STAMPS)/eco1.$(ECO_HASH) ] || rm -f $(STAMPS)/eco[0-9]*.*
+	from=base; clean=0; \
+	for round in $$(seq 1 $(ECO_MAX_ROUNDS)); do \
+	  variant=eco$$round; checks=$(BUILD)/reports/asap7/kv_slice/$$variant; \
+	  if [ ! -e $(STAMPS)/$$variant.$(ECO_HASH) ]; then \
+	    $(ORFS) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_FROM=$$from ECO_ROUND=$$round \
+	      RUN_LOG_NAME_STEM=7_eco NUM_CORES=$(ROUTE_CORES) || exit 1; \
+	    $(ORFS) FLOW_VARIANT=$$variant do-6_report SKIP_REPORT_METRICS=1 || exit 1; \
+	    pids=; \
+	    for mode in $(ECO_MODES); do for corner in $(REPORT_CORNERS); do \
+	      rm -f $$checks/7_check_$${mode}_$$corner.rpt; \
+	      $(ORFS) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl NUM_CORES=1 \
+	        ECO_CHECK_MODE=$$mode ECO_CHECK_CORNER=$$corner \
+	        ECO_CHECK_REPORT=$$checks/7_check_$${mode}_$$corner.rpt \
+	        RUN_LOG_NAME_STEM=7_check_$${mode}_$$corner > /dev/null & pids="$$pids $$!"; \
+	    done; done; \
+	    for pid in $$pids; do wait $$pid || { echo "eco: a check of $$variant did not run"; exit 1; }; done; \
+	    touch $(STAMPS)/$$variant.$(ECO_HASH); \
+	  fi; \
+	  misses=0; \
+	  for mode in $(ECO_MODES); do for corner in $(REPORT_CORNERS); do \
+	    report=$$checks/7_check_$${mode}_$$corner.rpt; \
+	    [ -f $$report ] || { echo "eco: no check report $$report"; exit 1; }; \
+	    cat $$report; grep -qx "eco check $$mode $$corner: clean" $$report || misses=1; \
+	  done; done; \
+	  if [ $$misses = 0 ]; then clean=$$round; break; fi; \
+	  from=$$variant; \
+	done; \
+	if [ $$clean = 0 ]; then echo "eco: no clean round in $(ECO_MAX_ROUNDS)"; exit 1; fi; \
+	echo "eco: round $$clean is clean"; \
+	for folder in results reports logs objects; do \
+	  rm -rf $(BUILD)/$$folder/asap7/kv_slice/eco; ln -s eco$$clean $(BUILD)/$$folder/asap7/kv_slice/eco; \
+	done
+	$(ECO) do-gds
 	$(call layout_reports,eco)
+	rm -f $(STAMPS)/eco.* && touch $@
+
+# Picture of the routed layout for the README.
+$(STAMPS)/image.$(IMAGE_HASH): $(STAMPS)/eco.$(ECO_HASH)
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/scripts/routed_image.tcl RUN_LOG_NAME_STEM=7_routed_image \
 	  FIGURE=$(BUILD)/reports/asap7/kv_slice/eco/7_routed.png
 	python3 -B scripts/shrink_png.py $(BUILD)/reports/asap7/kv_slice/eco/7_routed.png doc/figures/kv_slice_routed.png
-	rm -f $(STAMPS)/eco.* && touch $@
+	rm -f $(STAMPS)/image.* && touch $@
 
+# One session a corner, side by side.
 $(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/eco.$(ECO_HASH)
+	status=0; pids=; \
 	for corner in $(REPORT_CORNERS); do \
 	  $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=8_views_$$corner \
-	    || exit 1; \
-	done
+	    > /dev/null & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	rm -f $(STAMPS)/views.* && touch $@

@@ -2,11 +2,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 # ROUTED DATABASE
 # One round of the ECO: it reads the final database and extraction of the variant named
-# by ECO_FROM and writes 6_1_fill.odb of its own variant, from which the final report,
-# its extraction and the GDS are made. Round 1 trims the clock, moves strays, buffers
-# the ports and repairs; round 2 repairs what round 1's new wires left. Each round is a
-# session of its own with one detailed route: run 9 routed two rounds in one session,
-# and its GDS then held 14,387 V1 enclosure markers spread over the whole die.
+# by ECO_FROM and writes 6_1_fill.odb of its own variant, from which the final report
+# makes the next extraction. Round 1 trims the clock, moves strays, buffers the ports and
+# repairs; later rounds repair what the earlier rounds' new wires left. Each round is a
+# session of its own with one detailed route and no extraction: an extraction in the
+# session that routed drops the router's patch wires from the database.
 set from $::env(RESULTS_DIR)/../$::env(ECO_FROM)
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -16,10 +16,9 @@ set block [ord::get_db_block]
 set round $::env(ECO_ROUND)
 
 # CONSTRAINTS
-# The flow SDC is sourced again on the routed tree and its parasitics in every round, so
-# that the port budgets take a new reference register. 6_final.sdc keeps the one chosen
-# after the tree, which on run 4's routed tree was 21 ps late at the fast corner and hid
-# a 13 ps hold miss on the stream inputs.
+# The flow SDC is sourced again in every round once the extraction is read, so that the
+# port budgets take their reference register from the routed tree. 6_final.sdc keeps the
+# one chosen after the tree was built, which can lie some ps from the routed mean.
 proc constrain {} {
   set ::clock_tree_built 1
   source $::env(FLOW_SDC_FILE)
@@ -34,11 +33,10 @@ proc report_slack { when } {
 }
 
 # PARASITICS
-# The extraction alone: the nets that the repair makes get no wires in this view
-# (EST-0027), so round 1 sizes them as if they had none, and round 2 finds those that
-# came out over the slew limit once routed. Estimating the wires first and reading the
-# extraction over them stopped the first repair with EST-0104 (inconsistent parasitics
-# state) once global_route -start_incremental had run.
+# The extraction alone: the nets that a round makes get no wires in this view (EST-0027),
+# so it sizes them as if they had none, and the next round finds those that came out over
+# a limit once routed. Estimated wires under the extraction stop the repair with EST-0104
+# (inconsistent parasitics) once global_route -start_incremental has run.
 proc load_parasitics { spef } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
@@ -97,13 +95,10 @@ proc changed_nets { block } {
 }
 
 # REPAIR
-# Slew and capacitance are repaired with the flow's margin: the wires of the nets that
-# a round makes are estimated, and run 8's first round, repaired with 5%, left 28 pins
-# up to 348 ps on such nets once routed. Hold is repaired to a few ps: the worst hold
-# path at the fast corner read 0.6 ps more slack here than at sign-off on run 7's routed
-# database (-6.6 against -7.2 ps), and on that database 146 endpoints lay under 5 ps and
-# 1,217 under 15 ps, where run 7's ECO put in 1,028 buffers that its detailed route
-# could not finish.
+# Slew and capacitance are repaired with the flow's margin, since the nets that a round
+# makes have no wires in its view. Hold is repaired to a few ps (ECO_HOLD_SLACK_MARGIN):
+# a larger margin reaches over a thousand endpoints, whose buffers a detailed route on
+# the routed die cannot finish.
 proc repair {} {
   repair_design_helper
   set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
@@ -112,9 +107,8 @@ proc repair {} {
 }
 
 # SLEW ON ROUTED NETS
-# repair_design judges a net by its estimated wires, so a routed net whose wires came
-# out longer stays over the limit: in run 9, five nets that the ECO had made, up to
-# 704 ps. The loads over the limit get a buffer of their own, placed among them.
+# repair_design can leave a routed net over the slew limit whose wires came out longer
+# than its estimate. The loads over the limit get a buffer of their own, placed among them.
 proc split_slow_nets { block } {
   set report $::env(REPORTS_DIR)/7_eco_slew.rpt
   report_check_types -max_slew -violators > $report
@@ -163,7 +157,7 @@ proc split_slow_nets { block } {
 # Only new and resized cells move: the others are locked while they are placed. New
 # cells keep a site from their neighbours, so that no pin beside them loses its access
 # points. The changed nets lose their wires and are routed again, once: a route that
-# stops (DRT-1231, a pin without an access point, as in run 7's ECO) fails the stage.
+# stops (DRT-1231, a pin without an access point) fails the stage.
 proc route_round { block } {
   set locked {}
   foreach inst [$block getInsts] {
@@ -190,8 +184,8 @@ proc route_round { block } {
 }
 
 # ROUND
-constrain
 load_parasitics $from/6_final.spef
+constrain
 report_slack "round $round before"
 remove_fillers
 snapshot $block
@@ -200,9 +194,8 @@ global_route -start_incremental
 if { $round == 1 } {
   # CLOCK STRAYS
   # A register clocked from a leaf buffer far away gets a slow clock edge over the long
-  # wire: on run 7's routed tree mid.window sat 70 um from its leaf, and its clock pin
-  # read 62.8 ps of slew at the typical corner against 60. Such a register moves to the
-  # nearest leaf that drives four register clock pins or more.
+  # wire, beyond the 60 ps clock pin slew limit. Such a register moves to the nearest
+  # leaf that drives four register clock pins or more.
   source $::env(PROJECT_FLOW_DIR)/clock_groups.tcl
   set stray_distance 50.0
   lassign [clock_groups] groups kinds

@@ -18,7 +18,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set source [open $::env(FUNC_SDC_FILE)]
 set lines [split [read $source] \n]
 close $source
-set sdc $::env(OBJECTS_DIR)/kv_slice.views.sdc
+set sdc $::env(OBJECTS_DIR)/kv_slice.views_$corner.sdc
 set views_sdc [open $sdc w]
 foreach line $lines {
   if { ![string match set_driving_cell* $line] } {
@@ -26,15 +26,17 @@ foreach line $lines {
   }
 }
 close $views_sdc
-set ::clock_tree_built 1
-source $sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
 
-# PARASITICS
+# PARASITICS, THEN CONSTRAINTS
+# The SDC is sourced once the parasitics are in, since its port budgets take their
+# reference register from the clock arrivals at that moment.
+source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $folder/kv_slice_$corner.spef
 read_spef $folder/kv_slice_$corner.spef
+set ::clock_tree_built 1
+source $sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 

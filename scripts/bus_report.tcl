@@ -7,9 +7,9 @@ read_db $::env(RESULTS_DIR)/$::env(BUS_DB)
 set block [ord::get_db_block]
 set routed [expr {[[[$block findBTerm clk] getNet] getWire] ne "NULL"}]
 
-# CONSTRAINTS AND PARASITICS
-set ::clock_tree_built 1
-source $::env(FUNC_SDC_FILE)
+# PARASITICS, THEN CONSTRAINTS
+# The function mode is sourced once the parasitics are in, since its port budgets take
+# their reference register from the clock arrivals at that moment.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { $routed } {
   define_process_corner -ext_model_index 0 X
@@ -20,6 +20,8 @@ if { $routed } {
 } else {
   estimate_parasitics -placement
 }
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # RTL NAMES

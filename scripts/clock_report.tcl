@@ -12,10 +12,9 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/$::env(CLOCK_DB)
 set block [ord::get_db_block]
 
-# CONSTRAINTS AND PARASITICS
-# The sign-off function mode, with its budgets re-anchored on this tree.
-set ::clock_tree_built 1
-source $::env(FUNC_SDC_FILE)
+# PARASITICS, THEN CONSTRAINTS
+# The sign-off function mode, sourced once the parasitics are in, since its port budgets
+# take their reference register from the clock arrivals at that moment.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { [[[$block findBTerm clk] getNet] getWire] ne "NULL" } {
   define_process_corner -ext_model_index 0 X
@@ -29,6 +28,8 @@ if { [[[$block findBTerm clk] getNet] getWire] ne "NULL" } {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 
