@@ -54,6 +54,7 @@ $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/place.$(PLACE_HASH)
 	rm -f $(STAMPS)/grt.* && touch $@
 
 include flow/backend_stages.mk
+include flow/handoff.mk
 
 # OWN CHECKS
 # What signoff does not measure: the 8-bank build, the four-state reset, scan shift through every chain, and
@@ -67,7 +68,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 FIXED_OUTLINE := CHECK_DIE_AREA="$$(sed -n 's/^export DIE_AREA = //p' flow/config.mk)" \
   CHECK_CORE_AREA="$$(sed -n 's/^export CORE_AREA = //p' flow/config.mk)"
 
-.PHONY: bench bench-8 reset-x reset-x-selftest scan-shift scan-shift-selftest scan-shift-final check-floorplan \
+.PHONY: bench bench-8 synth-8 reset-x reset-x-selftest scan-shift scan-shift-selftest scan-shift-final check-floorplan \
   check-floorplan-selftest check-floorplan-final clock-check clock-check-selftest drop-estimate early ci signoff
 
 $(CELL_MODELS): scripts/cell_models.sh
@@ -87,6 +88,12 @@ bench-8:
 	  grep -qx "BENCH PASS" $(SIM)/bench8/$$run.log || { echo "bench-8 $$run: failed"; exit 1; }; \
 	  echo "bench-8 $$run: BENCH PASS"; \
 	done
+
+# The 8-bank build synthesized with the same script, for its mapped cell count.
+synth-8:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/build/kv_slice8 NUM_CORES=$(NUM_CORES) NUM_BANKS=8 clean_synth synth
+	grep -E "Chip area for module|cells$$" $(CURDIR)/build/kv_slice8/reports/asap7/kv_slice/base/synth_stat.txt | head -3
 
 # Four-state reset: on the RTL, then on the synthesized netlist with the kit's cell models.
 reset-x: $(CELL_MODELS)
@@ -109,7 +116,10 @@ scan-shift-selftest: $(CELL_MODELS)
 	mkdir -p $(SIM)/scan-bad
 	awk '!($$1 == 3 && $$2 == 0)' $(RESULTS)/scan_chains.txt > $(SIM)/scan-bad/chains.txt
 	! scripts/scan_shift.sh $(SIM)/scan-bad/placed $(RESULTS)/3_place.odb $(SIM)/scan-bad/chains.txt $(CELL_MODELS)
-	@echo "scan-shift-selftest: a chain one flip-flop short fails the shift check, as it must"
+	! SCAN_EXTRA_ARGS=+scan_en_lead=2 scripts/scan_shift.sh $(SIM)/scan-bad/early_enable $(RESULTS)/3_place.odb \
+	  $(RESULTS)/scan_chains.txt $(CELL_MODELS)
+	grep -q "SCAN FAIL scan_en changed 2 cycles before a shift edge" $(SIM)/scan-bad/early_enable.log
+	@echo "scan-shift-selftest: a chain one flip-flop short, and scan_en raised 2 cycles before the first shift, fail the shift check, as they must"
 
 # Floorplan and scan targets on the placed database and the flow's settings.
 check-floorplan:

@@ -175,6 +175,18 @@ Port                     Effect of ``rst_n`` low in cycles ``a`` to ``b``
 
 The minimum reset length is one cycle. A one-cycle pulse of ``rst_n`` gives one cycle of internal reset, which clears every register that needs it, since every clock gate is open while the internal reset is asserted.
 
+Scan
+----
+
+The slice has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted on the rising edge of ``clk`` while ``scan_en`` is high, at up to 100 MHz.
+The chains are built of SDFH flip-flops, which have only an inverted output, so a bit leaves a chain of ``n`` stages ``n`` cycles after it enters, inverted if ``n`` is odd.
+
+``scan_en`` reaches every scan multiplexer and the test enable of every clock gate, a tree that is not timed in one cycle of the functional clock.
+The tester must hold ``scan_en`` stable for at least 6 clock cycles before any rising edge of ``clk`` that uses its new value: after it rises, the first shift edge is the sixth or later, and after it falls, the first capture edge is the sixth or later.
+It may change at any time after an edge, since its hold check is that of a single cycle.
+The flow's constraints time paths from ``scan_en`` with a multicycle of 6 cycles for setup (5 for hold), which rests on this rule; the scan shift testbench fails when its own stimulus breaks it.
+The sign-off modes hold ``scan_en`` by case analysis (0 in ``func``, 1 in ``shift``), as the sign-off command's guidance for this kit recommends, so the enable tree itself is timed only by the flow's repair, with that multicycle.
+
 Power feed
 ----------
 

@@ -49,6 +49,17 @@ Exit station      1       window transposer, X register, east port valid and tag
 Banks 0 to 7 form segment 1, between E0 and M. Banks 8 to 15 form segment 2, between M and X.
 The sizing parameter ``NUM_BANKS`` (16 or 8) is set in the package. With 8 banks, each bank pairs two macros side by side and its lanes are 128 bits wide.
 
+The plan estimated about 48,000 cells. Mapped by the flow's own synthesis at RTL freeze (``make synth-8`` for the 8-bank build), the sizes are:
+
+=============== ================ ========================= ==================
+Build           Standard cells   Area with macros (um2)    Macros
+=============== ================ ========================= ==================
+16 banks        68,880           11,356                    16
+8 banks         43,628           8,934                     16
+=============== ================ ========================= ==================
+
+``NUM_BANKS`` stays 16, the planned bank count. The 8-bank build is nearer the estimate, but it changes the key tile height that the compiler schedules, so a change after RTL freeze would be a change of architecture.
+
 Data organization
 -----------------
 
@@ -155,6 +166,7 @@ Scan
 Full scan uses SDFH flip-flops, which have only QN, so each chain inverts at every stage.
 The flip-flops are swapped after the floorplan and stitched by location into eight chains after global placement.
 The flow's own constraints leave ``scan_en`` free, so that shift paths get hold repair, and only the sign-off mode files hold it by case analysis.
+Paths from ``scan_en`` carry a multicycle of 6 cycles for setup and 5 for hold. It rests on the tester keeping ``scan_en`` stable for 6 cycles before an edge that uses it (Interface of kv_slice, Scan), which the scan shift testbench asserts on its own stimulus. The enable tree is therefore timed only by the flow's repair, with that multicycle, and by neither sign-off mode.
 
 Floorplan
 ---------

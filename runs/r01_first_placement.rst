@@ -4,7 +4,9 @@ Run 1: first placement on the designed floorplan
 The first full-size synthesis and placement of ``kv_slice``, with the floorplan, pin and grid scripts and the scan swap and stitch, at 941 ps with the flow's constraints (scan enable left free, 5% derates, 30 ps setup uncertainty, ideal clocks).
 
 Synthesis gave 66,293 cells on 11,370 um2 including the sixteen macros (4,494 um2), 3,568 flip-flops and 80 clock gates.
-The 8-bank build synthesizes to about 21,600 generic cells against 45,600 for 16 banks, so ``NUM_BANKS`` stays 16, the value nearest the planned 48,000.
+The 8-bank build was first compared by generic cell counts (about 21,600 against 45,600 for 16 banks), which are not the mapped cells that the planned 48,000 counts.
+Mapped by the same synthesis script at RTL freeze (``make synth-8``), the 8-bank build has 43,628 standard cells and the 16-bank build 68,880, each with the sixteen macros, so the 8-bank build is the nearer by ratio (1.10 against 1.44).
+``NUM_BANKS`` stays 16 because it is the planned bank count, and the 8-bank build changes the key tile height that the compiler schedules.
 
 Placed timing at the slow corner missed on two endpoints only::
 
