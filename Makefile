@@ -201,6 +201,6 @@ SIGNOFF_ARGS ?=
 signoff: views image
 	status=0; \
 	signoff run signoff/kv_slice.toml $(SIGNOFF_ARGS) || status=1; \
-	for check in bench-8 reset-x scan-shift-final check-floorplan-final clock-check; do \
+	for check in bench-8 reset-x scan-shift-final check-floorplan-final clock-check check-abstract model-compare; do \
 	  $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; exit $$status

@@ -51,11 +51,14 @@ These cover what the sign-off command does not measure. Each is run by ``make`` 
      - Icarus, four-state: after a one-cycle reset no control output is unknown, and a word and a row read in the first accepted cycle come out known, on the RTL and on the synthesized netlist with the kit's cell models
      - the exit tag register without its reset
    * - ``make scan-shift``, ``make scan-shift-final``
-     - Icarus, zero delay: a random pattern shifted through all eight chains of the placed or the final netlist, each bit checked at the far end with the inversion of every SDFH stage
-     - a chain list one flip-flop short
+     - Icarus, zero delay: a random pattern shifted through all eight chains of the placed or the final netlist, each bit checked at the far end with the inversion of every SDFH stage, with ``scan_en`` raised 6 cycles ahead of the first shift as the interface requires, and a failure if the bench's own stimulus breaks that rule
+     - a chain list one flip-flop short, and ``scan_en`` raised 2 cycles ahead
    * - ``make check-floorplan``, ``make check-floorplan-final``
-     - outline, starting utilization, keep-out (no cell, no supply shape on M1 to M5), macro rows and orientations, pin channels, pin sides and order, scan chains (traced through buffers and delay cells) and enables, SLVT share, routing layers
-     - the placed database with one macro moved into the keep-out
+     - die and core equal to the outline fixed at RTL freeze, 3:1 aspect, starting utilization, keep-out (no cell, no supply shape on M1 to M5), macro rows and orientations, pin channels, pin sides and order, scan chains (traced through buffers and delay cells) and enables, SLVT share, routing layers
+     - the placed database with one macro moved into the keep-out, and with the die one row taller
+   * - ``make check-abstract``
+     - reads the abstract LEF of the views: no obstruction on M1 to M5 in the keep-out, obstructions over the rest of the block on every occupied layer, and ``VDD`` and ``VSS`` pins with shapes on M8 and M9
+     - an M3 obstruction across the keep-out, a file cut short, and a missing file
    * - ``make clock-check``
      - the clock reports of the ECO stage at the slow, typical and fast corners: insertion delay, the macros' clock arrival against the registers', and skew among the register clock pins at most 50 ps
      - the slow corner's report with a skew limit of 1 ps

@@ -16,7 +16,7 @@ FINAL_HASH := $(call hash,flow/final.tcl flow/final_timing.tcl scripts/clock_rep
   scripts/bus_report.tcl constraints/kv_slice.func.sdc,,$(ROUTE_HASH) $(call backend_section,FINAL REPORTS))
 ECO_HASH := $(call hash,flow/eco.tcl flow/eco_check.tcl flow/clock_groups.tcl constraints/kv_slice.shift.sdc,,\
   $(FINAL_HASH) $(call backend_section,ECO))
-IMAGE_HASH := $(call hash,scripts/routed_image.tcl scripts/shrink_png.py,,$(ECO_HASH))
+IMAGE_HASH := $(call hash,scripts/routed_image.tcl scripts/unit_map.py scripts/congestion.py,,$(ECO_HASH))
 VIEWS_HASH := $(call hash,flow/views.tcl,,$(ECO_HASH))
 ECO_MAX_ROUNDS := $(shell sed -n 's/^export ECO_MAX_ROUNDS = //p' flow/backend.mk)
 
@@ -117,19 +117,20 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/final.$(FINAL_HASH)
 	$(call layout_reports,eco)
 	rm -f $(STAMPS)/eco.* && touch $@
 
-# Picture of the routed layout for the README.
+# Picture of the routed layout for the README, with the cells coloured by unit.
 $(STAMPS)/image.$(IMAGE_HASH): $(STAMPS)/eco.$(ECO_HASH)
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/scripts/routed_image.tcl RUN_LOG_NAME_STEM=7_routed_image \
-	  FIGURE=$(BUILD)/reports/asap7/kv_slice/eco/7_routed.png
-	python3 -B scripts/shrink_png.py $(BUILD)/reports/asap7/kv_slice/eco/7_routed.png doc/figures/kv_slice_routed.png
+	  FIGURE=$(BUILD)/reports/asap7/kv_slice/eco/7_units.png
+	cp $(BUILD)/reports/asap7/kv_slice/eco/7_units.png doc/figures/kv_slice_units.png
 	rm -f $(STAMPS)/image.* && touch $@
 
-# One session a corner, side by side.
+# One session for each corner and mode, side by side.
 $(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/eco.$(ECO_HASH)
 	status=0; pids=; \
-	for corner in $(REPORT_CORNERS); do \
-	  $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=8_views_$$corner \
-	    > /dev/null & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	for mode in $(ECO_MODES); do for corner in $(REPORT_CORNERS); do \
+	  $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=8_views_$${mode}_$$corner > /dev/null & pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^views " $(BUILD)/logs/asap7/kv_slice/eco/8_views_*.log; exit $$status
 	rm -f $(STAMPS)/views.* && touch $@
