@@ -66,6 +66,7 @@ These cover what the sign-off command does not measure. Each is run by ``make`` 
 In run 7 the ECO did not finish routing, so the scan shift, the floorplan check and the clock reports ran on the routed database before the ECO (run 7a), and passed. The clock check's self-test failed on that database's slow corner with a 1 ps limit, as it must.
 On run 9's ECO database, ``make signoff`` ran all of them: bench-8, the four-state reset check, the scan shift (520 bits through eight chains) and the clock reports passed, and the floorplan check failed chain 2 after 112 flip-flops, because its trace followed only BUF cells and hold repair had put an HB delay cell on a scan hop. The trace now follows both, and the check passed on that database; its self-test still fails.
 On run 10's ECO database the scan shift, the floorplan check and the clock reports passed (skew 31.7, 35.7 and 39.1 ps).
+On run 11, the whole ``make signoff`` from a clean checkout, every own check passed: bench-8, the four-state reset check, the scan shift (520 bits through eight chains), the floorplan check, the clock reports (skew 31.9, 36.0 and 39.3 ps) and the abstract check.
 
 Clock pin slew and the port registers' offsets from the mean arrival are judged by the sign-off command's clocks check, and the SDC sets no slew limit on clock paths, so the clock reports leave them out.
 ``make drop-estimate`` gives the static drop of the placed database before routing, with 2.5 mW in each macro and the cells' power of the last sign-off run spread by area. It is an estimate and judges nothing.

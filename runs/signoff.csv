@@ -4,15 +4,15 @@ kv_slice,bench_cycles,2222
 kv_slice,bench_read_bits_per_cycle,1024
 kv_slice,bench_read_latency_cycles,5
 kv_slice,bench_stream_latency_cycles,3
-kv_slice,cell_area_um2,7508.13
+kv_slice,cell_area_um2,7508.35
 kv_slice,core_area_um2,24786.9
 kv_slice,die_area_um2,25580
 kv_slice,excepted_endpoints,0
 kv_slice,exceptions,2
-kv_slice,hold_slack_ns,0.003127
+kv_slice,hold_slack_ns,0.005201
 kv_slice,period_ns,0.941
-kv_slice,power_mw,190.943
-kv_slice,setup_slack_ns,0.006782
+kv_slice,power_mw,190.942
+kv_slice,setup_slack_ns,0.006485
 kv_slice,synth_cells,68880
 kv_slice,timed_endpoints,19074
-kv_slice,wire_length_um,703404
+kv_slice,wire_length_um,703406
