@@ -55,6 +55,7 @@ $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/place.$(PLACE_HASH)
 
 include flow/backend_stages.mk
 include flow/handoff.mk
+include flow/release.mk
 
 # OWN CHECKS
 # What signoff does not measure: the 8-bank build, the four-state reset, scan shift through every chain, and
