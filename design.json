@@ -44,7 +44,8 @@
       "+test=hazard +seed=1",
       "+test=tags +seed=1",
       "+test=reset +seed=1",
-      "+test=reset +seed=2"
+      "+test=reset +seed=2",
+      "+test=drop +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

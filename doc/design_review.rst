@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across ports and corners, the clock and power plans, and the design's own hazards.
 Each finding below was fixed in the plan, and each names the test or run that covers it.
-A second set of cases, found later by reading the plan, follows the first.
+A second set of cases, found later by reading the plan, follows the first, and a third covers release 1.1, in which read operation 3 becomes a drop.
 
 First review
 ------------
@@ -105,3 +105,51 @@ Second review
      - serious
      - A scheduled append always advances the pointer, and valid low blocks the write in all banks, leaving the row as it was. Valid travels with the slot to both segments.
      - bench run ``test=hazard``: appends with valid low, then reads of those rows and of the rows after them
+
+Release 1.1 change
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 16
+     - Read operation 3 is reserved and acts as none, so a word past its last reader travels on valid. Every station downstream loads it, and its slot is never free for another word.
+     - serious
+     - Operation 3 becomes a drop. The owned slot leaves with valid low and tag 0 whatever it held, and the read fields are ignored. An append in the same instruction still takes place, a forwarded packet in the slot is removed, and a packet with hop count 0 still loads the heads. A drop in the slot after a load is unaffected, since it uses no head, and a drop that meets the internal reset does nothing beyond the reset. Existing schedules never issue operation 3, so they still hold.
+     - bench run ``test=drop``: valid and empty slots with every read field set, drops between reads for the east data that holds, drops with appends and reads of those rows, forwarded packets and packets with hop count 0 in dropped slots, drops in the three slots after a packet that updates their head, with and without an append to it, and a one-cycle reset in each cycle of a drop's flight. Bench runs ``test=random`` issue drops among their reads.
+   * - 17
+     - A drop takes the instruction's read field. A drop inside the workload's measured window leaves a cycle without a read, and the measured read throughput falls below the locked goal of 1024 bits a cycle.
+     - serious
+     - The workload keeps one read in every cycle of its window. Drops go outside it, into their own run and into the random runs.
+     - bench runs ``test=workload`` and ``test=drop``
+   * - 18
+     - The ECO stage as released for 1.0 opens with a round that moves stray clock sinks, trims clock buffers, buffers ports, and resizes and legalises cells. Run on the 1.0 database, it would break the frozen placement and clock tree.
+     - serious
+     - A patch mode of the ECO stage locks every cell that it starts with, resized ones too, and makes no clock trim, stray-sink move, port buffering or buffer removal. The except list of the frozen table holds only what the patch changes.
+     - the frozen check of the release 1.1 sign-off configuration
+   * - 19
+     - Goals on the patch's size that are set before routing cannot be met, because the router moves neighbouring wires and the repair adds buffers.
+     - serious
+     - The patch script bounds its own edits. The goals on the frozen figures are taken from the first complete patched run, with a stated margin.
+     - the goals check of the release 1.1 configuration
+   * - 20
+     - The new flip-flop can land on a gated clock leaf. The leaves near the decoder and the entry station sit behind the clock gates of the entry word register, whose enable is valid, read or reset. A drop decoded while such a gate is closed is missed, and the stale 1 that the register keeps drops a later slot.
+     - serious
+     - The new register is clocked from an ungated leaf, as the decode register is.
+     - sign-off equivalence with the resynthesized RTL (``equiv``), and the drop run on the final netlist (``gatesim``)
+   * - 21
+     - A base rebuilt for the patch need not be the delivered release 1.0. Another tool state or thread count gives another base, and the frozen check still passes against it.
+     - serious
+     - The SHA-256 sums of release 1.0's final DEF and netlist are committed, and the patch stops when the rebuilt base differs from them. An XOR by layer shows that 1.1 differs from 1.0 only around the patch.
+     - the base comparison (``make base-1.0``) and the XOR in the release 1.1 run record
+   * - 22
+     - A new field in the packed decode register renumbers its flip-flops, which are named by bit (``decode[37]``). A cone copied by register name would then spread over the whole register.
+     - minor
+     - The new field ``drop`` is the most significant bit (``decode[43]``), so every other bit keeps its name.
+     - the patch's own count of changed registers

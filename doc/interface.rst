@@ -45,7 +45,7 @@ Bits    Field            Meaning
 ======= ================ ==============================================================
 31      append enable    1: the owned slot's word is appended to the append head
 30:29   append head      head 0 to 3
-28:27   read operation   0 none, 1 row read, 2 window read, 3 reserved (acts as none)
+28:27   read operation   0 none, 1 row read, 2 window read, 3 drop (ignores bits 26:7)
 26:25   read head        head 0 to 3
 24:18   read offset      ``o``, in rows from the start of the head's region
 17:14   read chunk       ``c``, chunk number for a window read [bits 16:14 used]
@@ -113,38 +113,100 @@ Window read
   Element ``e`` of chunk ``c`` of token ``k`` leaves in byte ``16e + k`` [``8e + k``] of ``stream_out_data``.
   The slot leaves with valid high and tag ``{0, read tag}``.
 
-A read of a disabled head, and a reserved read operation, leave the slot as if no read were scheduled.
+A read of a disabled head leaves the slot as if no read were scheduled.
+
+Drop
+  The slot leaves with valid low and tag 0, whatever it held, as an appended slot that is not read does.
+  A drop uses none of the read fields and no head, so it takes place whatever the state of the heads.
+  The append of the same instruction still takes place, and a packet with hop count 0 in the slot still loads the heads. A forwarded packet in the slot is removed.
+  A schedule drops a word at its last reader. The stations of downstream slices load data only for a valid slot, so they stop loading the word, and the slot is free again.
 
 Pass-through
-  A slot that is neither appended, read nor taken as a packet leaves with its valid, its data and its tag unchanged, except that the hop count of a passed packet is decremented and a slot with valid low leaves with tag 0.
+  A slot that is neither appended, read, dropped nor taken as a packet leaves with its valid, its data and its tag unchanged, except that the hop count of a passed packet is decremented and a slot with valid low leaves with tag 0.
 
 East port data
   ``stream_out_data`` is defined in every cycle. For a slot that is read, it is the read data. For any other slot that is valid at the west pins, it is the slot's data.
   For a slot that is neither valid nor read, ``stream_out_data`` holds the value that it had in the cycle before.
+  A dropped slot is not read, so its data follows the same rule as that of an appended slot.
 
 Requests that meet
 ------------------
 
 Where two requests meet on one row, head or slot, the outcome is as follows.
 
-======================================================== ==============================================================================================
-Case                                                     Outcome
-======================================================== ==============================================================================================
-Read in the same instruction as an append of that row    The read returns the row's old content.
-Read one cycle after an append of that row               The part of the read data that comes from that row is unknown. Schedules must avoid this case.
-Read two or more cycles after an append of that row      The read returns the appended word.
-Append and read in one instruction                       Both take place. The appended word leaves the stream and the read data takes its place.
-Read of a valid word                                     The word is replaced and lost. Schedules keep words that must travel on out of read slots.
-Packet slot that is also read                            The read wins: the slot leaves with the read data and read tag. A packet with hop count 0 still loads the heads.
-Packet slot that is also appended                        The packet's word is stored as the row and leaves the stream. A packet with hop count 0 still loads the heads.
-Packet in slot ``S``, instruction owning slot ``S + 1``  Decoded before the load. Its read uses the old registers. Its append to a head that the packet updates is dropped: nothing is written and the pointer takes the loaded value. The slot then passes as if no append were scheduled. Appends to other heads proceed.
-Packet in slot ``S``, instructions owning ``S + 2`` on   Use the loaded registers.
-Load and pointer advance on one edge                     Only the instruction owning ``S + 1`` can meet the load, and its append is dropped, so the loaded value stands.
-Out-of-range read offset                                 Taken modulo ``16L``.
-Region past block 7                                      Wraps to block 0.
-Overlapping regions                                      Allowed; the shared rows hold the last append.
-Disabled head                                            Appends and reads of it do nothing.
-======================================================== ==============================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Case
+     - Outcome
+     - Bench run
+   * - Read in the same instruction as an append of that row
+     - The read returns the row's old content.
+     - ``test=hazard``
+   * - Read one cycle after an append of that row
+     - The part of the read data that comes from that row is unknown. Schedules must avoid this case.
+     - ``test=hazard``
+   * - Read two or more cycles after an append of that row
+     - The read returns the appended word.
+     - ``test=hazard``
+   * - Append and read in one instruction
+     - Both take place. The appended word leaves the stream and the read data takes its place.
+     - ``test=hazard``
+   * - Read of a valid word
+     - The word is replaced and lost. Schedules keep words that must travel on out of read slots.
+     - ``test=hazard``
+   * - Packet slot that is also read
+     - The read wins: the slot leaves with the read data and read tag. A packet with hop count 0 still loads the heads.
+     - ``test=hazard``, ``test=tags``
+   * - Packet slot that is also appended
+     - The packet's word is stored as the row and leaves the stream. A packet with hop count 0 still loads the heads.
+     - ``test=hazard``
+   * - Packet in slot ``S``, instruction owning slot ``S + 1``
+     - Decoded before the load. Its read uses the old registers. Its append to a head that the packet updates is dropped: nothing is written and the pointer takes the loaded value. The slot then passes as if no append were scheduled. Appends to other heads proceed.
+     - ``test=hazard``
+   * - Packet in slot ``S``, instructions owning ``S + 2`` on
+     - Use the loaded registers.
+     - ``test=hazard``
+   * - Load and pointer advance on one edge
+     - Only the instruction owning ``S + 1`` can meet the load, and its append is dropped, so the loaded value stands.
+     - ``test=hazard``
+   * - Out-of-range read offset
+     - Taken modulo ``16L``.
+     - ``test=boundary``
+   * - Region past block 7
+     - Wraps to block 0.
+     - ``test=boundary``
+   * - Overlapping regions
+     - Allowed; the shared rows hold the last append.
+     - ``test=boundary``
+   * - Disabled head
+     - Appends and reads of it do nothing.
+     - ``test=boundary``
+   * - Drop of a valid word
+     - The slot leaves with valid low and tag 0, and ``stream_out_data`` is the slot's data.
+     - ``test=drop``, ``test=random``
+   * - Drop of a slot with valid low
+     - The slot leaves with valid low and tag 0, and ``stream_out_data`` holds.
+     - ``test=drop``
+   * - Drop naming a disabled head
+     - The drop takes place. Its read fields are ignored.
+     - ``test=drop``
+   * - Append and drop in one instruction
+     - The append takes place: the word is stored, or not for a slot with valid low, and the pointer advances. The slot leaves with valid low and tag 0.
+     - ``test=drop``, ``test=random``
+   * - Forwarded packet in a dropped slot
+     - The packet is removed. The slot leaves with valid low and tag 0 and reaches no later slice.
+     - ``test=drop``
+   * - Packet with hop count 0 in a dropped slot
+     - The heads still load from it, and the slot leaves with valid low and tag 0, as a taken packet does.
+     - ``test=drop``
+   * - Packet in slot ``S``, drop owning slot ``S + 1``
+     - The drop takes place, since it uses no head. An append in the same instruction to a head that the packet updates is dropped as for any other instruction.
+     - ``test=drop``
+   * - Drop while the internal reset is asserted
+     - No effect beyond that of the reset, which drops the instruction as it drops any other.
+     - ``test=drop``
 
 Forwarded packets must travel in slots that no instruction owns, since a packet in such a slot is replaced or removed.
 

@@ -256,3 +256,18 @@ RTL freeze
 The RTL is frozen as of run 7. Every file under ``rtl/`` is as it was first committed at full size, and the sign-off run of run 7's routed database found its final netlist equal to it.
 The bus plan as built (Bus plan) is frozen with it.
 A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded in runs/ with that reason.
+
+Changes after freeze:
+
+=========== ================================================================ ==================================================
+Release     Change                                                           Reason
+=========== ================================================================ ==================================================
+1.1         Read operation 3 becomes drop. The decoder registers             The compiler retires a word at its last reader, so
+            ``op == 3`` in a new field ``drop`` at the top of the decode      that the stations of the slices downstream stop
+            register (``decode[43]``), and the entry station clears the       loading it. Existing schedules never issue
+            outgoing valid and tag of a slot that it owns, as it does for an  operation 3.
+            append.
+=========== ================================================================ ==================================================
+
+The new field sits at the most significant end so that the decode register's existing flip-flops keep their names (``decode[42:0]``).
+Release 1.1 is made as an ECO on release 1.0's routed database (Release 1.1 patch), so the outline, pins, macros, grid, placement and clock tree of release 1.0 stand.

@@ -17,7 +17,7 @@ Bench runs
    * - ``+test=workload``
      - one append and one read in every cycle, sustained; throughput and both latencies
    * - ``+test=random +seed=1`` to ``3``
-     - mixed appends, row and window reads, pass-through words, packets for this slice and others
+     - mixed appends, row and window reads, drops (about one read field in ten), pass-through words, packets for this slice and others
    * - ``+test=boundary +seed=1``
      - region lengths 1 and 8, regions past block 7, pointer wrap, out-of-range offsets and pointers, disabled heads, overlapping regions
    * - ``+test=hazard +seed=1``
@@ -25,11 +25,14 @@ Bench runs
    * - ``+test=tags +seed=1``
      - every read tag, packets with many hop counts, east valid and tag after each take-off
    * - ``+test=reset +seed=1`` and ``2``
-     - one-cycle and longer resets, alone, in mid-traffic and in each cycle of an instruction's flight, with a word and an instruction in the first accepted cycle
+     - one-cycle and longer resets, alone, in mid-traffic and in each cycle of an instruction's flight, with a word and an instruction in the first accepted cycle, and packets for this slice in the slots that meet the internal reset
+   * - ``+test=drop +seed=1``
+     - drops of valid and empty slots with every read field set and of disabled heads, drops between reads (east data that holds), drops with appends and reads of those rows, forwarded packets and packets with hop count 0 in dropped slots, drops in the three slots after a packet that updates their head, a one-cycle reset in each cycle of a drop's flight, and 600 cycles of random traffic with a drop in about a third of them
 
 Every run asserts the stream latency of 3 cycles and the read latency of 5 cycles.
-The workload run prints the figures that the specification's goals bound.
-The sign-off command runs all nine on the RTL, with coverage and mutants, and on the synthesized and final netlists.
+The workload run prints the figures that the specification's goals bound. It issues no drop, since a drop takes the read field and the throughput goal counts a read in every cycle of the measured window.
+The drop run also fails unless some valid word was dropped and the next slice took exactly the packets that left with hop count 0.
+The sign-off command runs all ten on the RTL, with coverage and mutants, and on the synthesized and final netlists.
 
 Own checks
 ----------
@@ -67,6 +70,7 @@ In run 7 the ECO did not finish routing, so the scan shift, the floorplan check 
 On run 9's ECO database, ``make signoff`` ran all of them: bench-8, the four-state reset check, the scan shift (520 bits through eight chains) and the clock reports passed, and the floorplan check failed chain 2 after 112 flip-flops, because its trace followed only BUF cells and hold repair had put an HB delay cell on a scan hop. The trace now follows both, and the check passed on that database; its self-test still fails.
 On run 10's ECO database the scan shift, the floorplan check and the clock reports passed (skew 31.7, 35.7 and 39.1 ps).
 On run 11, the whole ``make signoff`` from a clean checkout, every own check passed: bench-8, the four-state reset check, the scan shift (520 bits through eight chains), the floorplan check, the clock reports (skew 31.9, 36.0 and 39.3 ps) and the abstract check.
+On the release 1.1 RTL, ``make bench-8`` passed all ten runs, the drop run included.
 
 Clock pin slew and the port registers' offsets from the mean arrival are judged by the sign-off command's clocks check, and the SDC sets no slew limit on clock paths, so the clock reports leave them out.
 ``make drop-estimate`` gives the static drop of the placed database before routing, with 2.5 mW in each macro and the cells' power of the last sign-off run spread by area. It is an estimate and judges nothing.
@@ -76,8 +80,9 @@ Icarus 13 returns true from ``$isunknown`` on known values in some expressions, 
 Mutants
 -------
 
-The sign-off mutant check passes: 28 of 30 mutants over all modules and 18 of 20 in control logic are caught, and line and branch coverage are 100%.
-Four mutants survive. No test at the ports can catch them, because none of them changes anything that the specification defines:
+The sign-off mutant check passes on the release 1.1 RTL (``signoff run signoff/kv_slice.toml --only mutants``): 28 of 30 mutants over all modules and 18 of 20 in control logic are caught.
+Line and branch coverage are 100%, 117 of 117 lines and 48 of 48 branches (``signoff run signoff/kv_slice.toml --only design,bench,coverage``, which also passed all ten bench runs).
+The draw is the one that release 1.0 had, and the same four mutants survive. No test at the ports can catch them, because none of them changes anything that the specification defines:
 
 * The read-port enable of a bank stuck at 1 on the macro's ``ren_in`` pin. The macro's read clock is gated by the same enable, so the pin is sampled only when it is already high.
 * The reset of a bank's tap lane register lost. That register is loaded in every cycle, and the write enable that uses it is cleared by the same reset.
@@ -85,3 +90,25 @@ Four mutants survive. No test at the ports can catch them, because none of them 
 * The read term of the entry register's clock-gate enable stuck at 0. A read replaces every lane of the slot, so the entry register's content is never seen for a slot that is read and not valid.
 
 The second and fourth point at logic that could be removed. They are kept, since the RTL is not changed to remove a mutant.
+
+Drop logic
+----------
+
+The sign-off draw has no mutant in the drop logic, so we covered it in two other ways.
+
+* Six other draws (``--seed 1`` to ``6``) hold seven mutants in it: the decode register's ``drop`` bit stuck at 0 once and at 1 three times, and the drop term of the entry station's pass condition stuck at 1 once and inverted twice. All seven are caught.
+* Seven mutants made by hand, each built and run through all ten bench runs: the entry station's drop input stuck at 0 and at 1, its pass term inverted, the decoder's compare inverted or set to operation 1 or 2, and the reset of the ``drop`` bit lost. All are caught. The lost reset is caught only by ``test=drop``, where a drop presented in the cycle before the internal reset would otherwise clear the valid word that the first accepted cycle carries.
+
+The six other draws leave 15 survivors, none of them in the drop logic:
+
+* Clock-gate enables and test pins of the macros' read and write gates stuck or inverted, and a bank's read enable stuck at 1 or left on during reset. Either the macro's own enable pin still decides the access, or the extra read is never used, so only power changes.
+* The reset of a bank's tap lane register lost or given another value, as in the sign-off draw.
+* The reset values of the entry station's read and window flags set to 1. They act only on slots that the reset drops, whose east data the specification leaves undefined.
+* The enables of the entry and mid word registers stuck at 1. The next station's enable still holds the east data on slots that are neither valid nor read.
+* A bank's write enable kept on during reset. Only the row of an append that is between the two segments can be written, and the specification leaves that row unknown.
+* Two terms of the decoder's group table, for region sizes 9 and 15. Only a disabled head has such a size, and its read does nothing.
+
+Three more survived these draws on the first try: a packet for this slice at the west pins while the internal reset is asserted could load a head's length or pointer, since no reset run put a packet in such a slot.
+The reset runs now carry packets for this slice in every slot that meets the internal reset, and the three mutants are caught in the same draws.
+
+A bad design was also checked by hand: with the drop term removed from the entry station's pass condition, the RTL fails ``test=drop`` with 358 mismatches at the east port (the first at cycle 151, valid 1 where 0 was expected), and the next slice takes six packets where four were expected. The same RTL also fails the random, boundary, hazard and reset runs, and passes the workload and tag runs, which issue no drop.

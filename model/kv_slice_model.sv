@@ -24,7 +24,7 @@ package kv_slice_model_pkg;
   localparam int READ_NONE = 0;
   localparam int READ_ROW = 1;
   localparam int READ_WINDOW = 2;
-  localparam int READ_RESERVED = 3;
+  localparam int READ_DROP = 3;
 
   typedef bit [WORD_BITS-1:0] word_t;
 
@@ -41,6 +41,7 @@ package kv_slice_model_pkg;
     bit [6:0] append_row;
     bit       append_dropped;   // head loaded on the same edge
     bit [1:0] read_op;          // READ_NONE when the head is disabled
+    bit       drop;
     head_t    read_regs;
     bit [6:0] read_offset;
     bit [3:0] read_chunk;
@@ -157,6 +158,8 @@ package kv_slice_model_pkg;
     int packets_forwarded;
     int appends_written;
     int reads_done;
+    int drops_done;
+    int words_dropped;
     int errors;
 
     function new(string name);
@@ -187,6 +190,8 @@ package kv_slice_model_pkg;
       packets_forwarded = 0;
       appends_written = 0;
       reads_done = 0;
+      drops_done = 0;
+      words_dropped = 0;
       errors = 0;
     endfunction
 
@@ -279,6 +284,7 @@ package kv_slice_model_pkg;
       bit effective;
       bit do_read;
       bit do_append;
+      bit do_drop;
       bit packet;
       bit hop_zero;
       word_t read_data;
@@ -289,6 +295,7 @@ package kv_slice_model_pkg;
       effective = passed && d.present;
       do_read = effective && int'(d.read_op) != READ_NONE;
       do_append = effective && d.append && !d.append_dropped;
+      do_drop = effective && d.drop;
       packet = in_valid && in_tag[7];
       hop_zero = packet && in_tag[6:0] == 7'd0;
       west_packet = packet;
@@ -326,7 +333,11 @@ package kv_slice_model_pkg;
         r.new_data = in_valid;
         r.data = in_data;
         r.known = '1;
-        if (do_append || hop_zero) begin
+        if (do_drop) begin
+          drops_done++;
+          if (in_valid) words_dropped++;
+        end
+        if (do_append || do_drop || hop_zero) begin
           r.valid = 1'b0;
           r.tag = '0;
         end else if (packet) begin
@@ -361,6 +372,7 @@ package kv_slice_model_pkg;
           d.append_row = 7'(memory_row(append_regs, int'(append_regs.pointer)));
         end
         read_op = int'(word[28:27]);
+        d.drop = read_op == READ_DROP;
         read_regs = heads[word[26:25]];
         if ((read_op == READ_ROW || read_op == READ_WINDOW) && head_enabled(read_regs)) begin
           d.read_op = 2'(read_op);

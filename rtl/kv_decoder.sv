@@ -138,6 +138,7 @@ module kv_decoder
     if (reset) begin
       decode <= '0;
     end else begin
+      decode.drop <= instruction.read_op == READ_DROP;
       decode.bank.read <= read_accepted;
       decode.bank.window <= read_accepted & read_window;
       decode.bank.read_group <= base_group + first_group;

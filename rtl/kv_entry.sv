@@ -37,10 +37,12 @@ module kv_entry
   // SLOT OWNERSHIP
   logic                     owned_read;
   logic                     owned_append;
+  logic                     owned_drop;
   logic [READ_TAG_BITS-1:0] read_tag;
 
   assign owned_read = decode.bank.read;
   assign owned_append = decode.append;
+  assign owned_drop = decode.drop;
   assign read_tag = decode.read_tag;
 
   // E0 DATA
@@ -65,13 +67,14 @@ module kv_entry
   assign config_take = packet & (hop_count == '0);
 
   // OUTGOING VALID AND TAG
-  // An instruction that owns the slot overrides whatever the slot carried.
+  // An instruction that owns the slot overrides whatever the slot carried. A drop clears the slot as an
+  // append does, and leaves the write and the packet's head load as they are.
   logic                passed;
   logic [TAG_BITS-1:0] passed_tag;
   logic                next_valid;
   logic [TAG_BITS-1:0] next_tag;
 
-  assign passed = stream_in_valid & ~config_take & ~owned_append;
+  assign passed = stream_in_valid & ~config_take & ~owned_append & ~owned_drop;
   assign passed_tag = stream_in_tag[TAG_BITS-1] ? {1'b1, hop_count - 1'b1} : stream_in_tag;
   assign next_valid = owned_read | passed;
   assign next_tag = owned_read ? {1'b0, read_tag} : (passed ? passed_tag : '0);

@@ -53,7 +53,7 @@ package kv_pkg;
     READ_NONE = 2'd0,
     READ_ROW = 2'd1,
     READ_WINDOW = 2'd2,
-    READ_RESERVED = 2'd3
+    READ_DROP = 2'd3
   } read_op_t;
 
   // CONFIGURATION FIELDS
@@ -88,7 +88,9 @@ package kv_pkg;
     logic [ADDR_BITS-1:0]  append_address;
   } bank_command_t;
 
+  // drop is the most significant field, so that the earlier fields keep their bit numbers.
   typedef struct packed {
+    logic                     drop;
     bank_command_t            bank;
     logic                     append;
     logic [BANK_BITS-1:0]     entry_rotation;

@@ -117,7 +117,7 @@ package kv_slice_bench_pkg;
       int read_op;
       bit [31:0] instr;
       if ($urandom_range(99) < read_pct)
-        read_op = ($urandom_range(9) == 0) ? READ_RESERVED : $urandom_range(READ_WINDOW, READ_ROW);
+        read_op = ($urandom_range(9) == 0) ? READ_DROP : $urandom_range(READ_WINDOW, READ_ROW);
       else
         read_op = READ_NONE;
       instr = make_instr($urandom_range(99) < append_pct, $urandom_range(3), read_op, $urandom_range(3),
@@ -656,6 +656,11 @@ package kv_slice_bench_pkg;
       int first;
       first = start + length + RESET_DELAY;
       plan_reset_pulse(start, length);
+
+      // Packets for this slice in the slots that meet the internal reset must load nothing.
+      for (int c = start + RESET_DELAY; c < first; c++)
+        plan_slot(c, 1'b1, 8'h80, random_config_word());
+
       for (int c = start - 2; c <= first + 1; c++) begin
         if (!plan_instr.exists(c))
           plan_instr[c] = make_instr(1'b1, $urandom_range(3), $urandom_range(READ_WINDOW, READ_ROW),
@@ -665,7 +670,7 @@ package kv_slice_bench_pkg;
           plan_slot(c + SLOT_DELAY, 1'b1, 8'($urandom_range(127)), random_word());
       end
       plan_slot(first, 1'b1, 8'($urandom_range(127)), random_word());
-      plan_slot(first - 1, 1'b1, 8'($urandom_range(127)), random_word());
+      if ($urandom_range(1) == 0) plan_slot(first - 1, 1'b1, 8'($urandom_range(127)), random_word());
     endtask
 
     task test_reset();
@@ -727,6 +732,161 @@ package kv_slice_bench_pkg;
       dump_memory();
     endtask
 
+    // TEST: DROP
+    function bit [31:0] drop_instr(bit append_enable, int append_head);
+      bit [31:0] instr;
+      instr = make_instr(append_enable, append_head, READ_DROP, $urandom_range(3), $urandom_range(127),
+                         $urandom_range(15), $urandom_range(127));
+      instr[6:0] = 7'($urandom_range(127));
+      return instr;
+    endfunction
+
+    task test_drop();
+      int s;
+      int start;
+      int first;
+      int pick;
+
+      start_reset(4);
+      prefill();
+      fill_valid_pct = 30;
+      configure(4'b1111, make_head(0, 2, 4), make_head(2, 2, 0), make_head(4, 1, 0), make_head(5, 0, 0));
+      idle(2);
+
+      // drops of words and of empty slots, whatever the read fields name
+      for (int i = 0; i < 48; i++) begin
+        case (i % 4)
+          0: issue(drop_instr(1'b0, 0), 1'b1, 8'($urandom_range(127)), random_word());
+          1: issue(drop_instr(1'b0, 0), 1'b0, 8'($urandom_range(255)), random_word());
+          2: issue(make_instr(1'b0, 0, READ_DROP, 3, i, i % 16, i), 1'b1, 8'h7f, random_word());
+          default: issue(make_instr(1'b0, 0, READ_DROP, i % 3, 127 - i, 15, 127), 1'b0, 8'h80, random_word());
+        endcase
+      end
+      idle(4);
+
+      // drops next to reads, so the east data must hold over empty dropped slots
+      for (int i = 0; i < 32; i++) begin
+        case (i % 4)
+          0: issue(make_instr(1'b0, 0, (i % 8 == 0) ? READ_ROW : READ_WINDOW, i % 3, i, i % 16, i), 1'b0, 8'h00,
+                   random_word());
+          1: issue(drop_instr(1'b0, 0), 1'b0, 8'hff, random_word());
+          2: issue(drop_instr(1'b0, 0), 1'b1, 8'h00, random_word());
+          default: issue(drop_instr(1'b0, 0), 1'b0, 8'h00, random_word());
+        endcase
+      end
+      idle(6);
+
+      // drop with an append: the word is stored and the pointer advances, also for an empty slot
+      for (int i = 0; i < 8; i++)
+        issue(drop_instr(1'b1, 1), i != 3, 8'(i), random_word());
+      issue(make_instr(1'b1, 1, READ_NONE, 0, 0, 0, 0), 1'b1, 8'h08, random_word());
+      idle(2);
+      for (int k = 0; k < 10; k++)
+        issue(make_instr(1'b0, 0, READ_ROW, 1, k, 0, 60 + k), 1'b0, 8'h00, random_word());
+      issue(make_instr(1'b0, 0, READ_WINDOW, 1, 0, 5, 70), 1'b1, 8'h00, random_word());
+      idle(6);
+
+      // drop with an append to a disabled head
+      issue(drop_instr(1'b1, 3), 1'b1, 8'h31, random_word());
+      issue(drop_instr(1'b1, 3), 1'b0, 8'h32, random_word());
+      idle(6);
+
+      // forwarded packets in dropped slots are removed, next to packets that pass
+      for (int hop = 1; hop <= 8; hop++) begin
+        issue(drop_instr(hop % 2 == 0, 2), 1'b1, {1'b1, 7'(hop)}, random_word());
+        plan_slot(cycle, 1'b1, {1'b1, 7'(hop % 2 + 1)}, random_word());
+        tick();
+      end
+      issue(drop_instr(1'b0, 0), 1'b1, 8'hff, random_word());
+      idle(6);
+
+      // a packet for this slice in a dropped slot still loads the heads
+      issue(make_instr(1'b0, 0, READ_DROP, 2, 5, 0, 1), 1'b1, 8'h80,
+            config_word(4'b0100, make_head(0, 0, 0), make_head(0, 0, 0), make_head(6, 1, 3), make_head(0, 0, 0)));
+      idle(2);
+      issue(make_instr(1'b1, 2, READ_NONE, 0, 0, 0, 0), 1'b1, 8'h00, random_word());
+      issue(make_instr(1'b1, 2, READ_DROP, 0, 0, 0, 0), 1'b1, 8'h80,
+            config_word(4'b1000, make_head(0, 0, 0), make_head(0, 0, 0), make_head(0, 0, 0), make_head(7, 1, 9)));
+      idle(2);
+      issue(make_instr(1'b1, 3, READ_NONE, 0, 0, 0, 0), 1'b1, 8'h00, random_word());
+      idle(2);
+      for (int k = 2; k < 6; k++)
+        issue(make_instr(1'b0, 0, READ_ROW, 2, k, 0, 80 + k), 1'b0, 8'h00, random_word());
+      for (int k = 8; k < 11; k++)
+        issue(make_instr(1'b0, 0, READ_ROW, 3, k, 0, 80 + k), 1'b0, 8'h00, random_word());
+      idle(6);
+
+      // drops in the slots after a packet that updates their head, alone and with an append to that head
+      for (int variant = 0; variant < 2; variant++) begin
+        s = cycle + 4;
+        plan_slot(s, 1'b1, 8'h80,
+                  config_word(4'b0010, make_head(0, 0, 0), make_head(3, 1, 5 + variant), make_head(0, 0, 0),
+                              make_head(0, 0, 0)));
+        for (int k = 1; k <= 3; k++) begin
+          plan_instr[s + k - SLOT_DELAY] = make_instr(variant == 1, 1, READ_DROP, 1, 20 + k, k, 90 + k);
+          plan_slot(s + k, 1'b1, 8'(k), random_word());
+        end
+        idle(10);
+        for (int k = 4; k < 10; k++)
+          issue(make_instr(1'b0, 0, READ_ROW, 1, k, 0, 100 + k), 1'b0, 8'h00, random_word());
+        idle(4);
+      end
+
+      // drops across a one-cycle reset, in each cycle of their flight
+      for (int k = -2; k <= 6; k++) begin
+        start_reset(1);
+        first = cycle + 6;
+        start = first + k - RESET_DELAY;
+        for (int c = first - 3; c <= first + 3; c++) begin
+          plan_instr[c] = drop_instr(c % 2 == 0, $urandom_range(2));
+          plan_slot(c + SLOT_DELAY, 1'b1, 8'($urandom_range(127)), random_word());
+        end
+        plan_reset_pulse(start, 1);
+        if (!plan_valid.exists(start + 2)) plan_slot(start + 2, 1'b1, 8'h44, random_word());
+        if (!plan_valid.exists(start + 3)) plan_slot(start + 3, 1'b1, 8'h33, random_word());
+        if (!plan_instr.exists(start + 3)) begin
+          plan_instr[start + 3] = drop_instr(1'b1, 0);
+          plan_slot(start + 3 + SLOT_DELAY, 1'b1, 8'h22, random_word());
+        end
+        while (cycle < first + 16) tick();
+        for (int row = 0; row < 4; row++)
+          issue(make_instr(1'b0, 0, READ_ROW, row % 3, row, 0, row), 1'b0, 8'h00, random_word());
+        idle(6);
+      end
+
+      // dense drops in random traffic, with packets in unowned slots
+      configure(4'b1111, make_head(0, 1, 0), make_head(1, 2, 8), make_head(3, 1, 0), make_head(4, 4, 60));
+      fill_valid_pct = 40;
+      fill_forward_pct = 8;
+      fill_config_pct = 2;
+      for (int i = 0; i < 600; i++) begin
+        pick = $urandom_range(99);
+        if (plan_instr.exists(cycle))
+          tick();
+        else if (pick < 35)
+          issue(drop_instr($urandom_range(1), $urandom_range(3)), $urandom_range(99) < 80,
+                ($urandom_range(9) == 0) ? {1'b1, 7'($urandom_range(3))} : 8'($urandom_range(127)), random_word());
+        else if (pick < 80)
+          issue_random(50, 70, 85);
+        else
+          tick();
+      end
+      fill_valid_pct = 0;
+      fill_forward_pct = 0;
+      fill_config_pct = 0;
+      idle(8);
+
+      dump_memory();
+
+      if (model.words_dropped == 0)
+        failure = "no valid word was dropped";
+      if (downstream.packets_taken != downstream_expected)
+        failure = $sformatf("next slice took %0d packets, %0d expected", downstream.packets_taken,
+                            downstream_expected);
+      $display("%0d drops, %0d of them valid words; next slice took %0d packets", model.drops_done,
+               model.words_dropped, downstream.packets_taken);
+    endtask
+
     // RUN
     function new(virtual kv_slice_ports ports);
       this.ports = ports;
@@ -782,6 +942,7 @@ package kv_slice_bench_pkg;
         "hazard":   test_hazard();
         "tags":     test_tags();
         "reset":    test_reset();
+        "drop":     test_drop();
         default:    failure = {"unknown test ", test_name};
       endcase
 
