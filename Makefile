@@ -54,8 +54,9 @@ $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/place.$(PLACE_HASH)
 	rm -f $(STAMPS)/grt.* && touch $@
 
 include flow/backend_stages.mk
+# release 1.0 base and the 1.1 patch
+include eco/patch.mk
 include flow/handoff.mk
-include flow/release.mk
 
 # OWN CHECKS
 # What signoff does not measure: the 8-bank build, the four-state reset, scan shift through every chain, and
@@ -142,15 +143,13 @@ check-floorplan-selftest:
 	grep -q "FAIL  die 0.000 0.000 277.020 92.610 um" $(SIM)/floorplan-bad/grown.log
 	@echo "check-floorplan-selftest: a macro in the keep-out, and a die one row taller, fail the floorplan check, as they must"
 
-# The same two checks on the ECO's final database.
-ECO_RESULTS := $(BUILD)/results/asap7/kv_slice/eco
-ECO_REPORTS := $(BUILD)/reports/asap7/kv_slice/eco
+# The same two checks on the final database, with its own chains and release 1.0's floorplan.
 
 scan-shift-final: $(CELL_MODELS)
-	scripts/scan_shift.sh $(SIM)/scan/final $(ECO_RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt $(CELL_MODELS)
+	scripts/scan_shift.sh $(SIM)/scan/final $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/scan_chains.txt $(CELL_MODELS)
 
 check-floorplan-final:
-	CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb $(FIXED_OUTLINE) \
+	CHECK_ODB=$(FINAL_RESULTS)/6_final.odb CHECK_FLOORPLAN_ODB=$(BASE_1_0_BASE)/2_1_floorplan.odb $(FIXED_OUTLINE) \
 	  CHECK_MAX_LAYER=$$(sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/config.mk) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -158,13 +157,13 @@ check-floorplan-final:
 # the ECO stage writes. The self-test tightens the skew limit to 1 ps.
 clock-check:
 	for corner in slow typical fast; do \
-	  grep -qx "clock_report $$corner: PASS" $(ECO_REPORTS)/clock_$$corner.rpt \
+	  grep -qx "clock_report $$corner: PASS" $(FINAL_REPORTS)/clock_$$corner.rpt \
 	    || { echo "clock-check: $$corner failed or missing"; status=1; }; \
 	done; exit $${status:-0}
 
 clock-check-selftest:
 	mkdir -p $(SIM)/clock-bad
-	! $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl CLOCK_CORNER=slow \
+	! $(FINAL) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl CLOCK_CORNER=slow \
 	  CLOCK_DB=6_final.odb CLOCK_SKEW_LIMIT=1 REPORTS_DIR=$(SIM)/clock-bad RUN_LOG_NAME_STEM=clock_selftest
 	grep -q "clock_report slow: FAIL, skew" $(SIM)/clock-bad/clock_slow.rpt
 	@echo "clock-check-selftest: a 1 ps skew limit fails the clock report, as it must"
@@ -195,13 +194,16 @@ ci:
 	$(MAKE) scan-shift scan-shift-selftest
 
 # SIGN-OFF
-# Every stage from a clean checkout to the ECO's GDS and the views, then the sign-off command and
-# the own checks. Each runs even when an earlier one fails, and the target fails if any did.
+# Release 1.1 from a clean checkout: release 1.0 rebuilt from its own commit and compared, the
+# patch and its rounds, the views, then the sign-off command on the release 1.1 configuration
+# and the own checks. Each runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
+SIGNOFF_CONFIG := signoff/kv_slice_1_1.toml
 SIGNOFF_ARGS ?=
 signoff: views image
 	status=0; \
-	signoff run signoff/kv_slice.toml $(SIGNOFF_ARGS) || status=1; \
-	for check in bench-8 reset-x scan-shift-final check-floorplan-final clock-check check-abstract model-compare; do \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	for check in bench-8 reset-x scan-shift-final check-floorplan-final clock-check check-abstract \
+	  check-abstract-1.0 model-compare layout-xor; do \
 	  $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; exit $$status

@@ -27,3 +27,10 @@ export ECO_CHECK_MARGIN = 1
 # REPORTS
 export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/kv_slice.func.sdc
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# PATCH
+# bounds on the functional patch of release 1.0: registers whose next state changes, and
+# cells that the patch adds and sweeps before any repair
+export ECO_PATCH_MAX_REGISTERS = 16
+export ECO_PATCH_MAX_ADDED = 60
+export ECO_PATCH_MAX_REMOVED = 60

@@ -5,7 +5,6 @@
 # Detailed routes run alone, on 12 threads and about 30 GB; every other stage runs on NUM_CORES.
 ROUTE_CORES ?= 12
 REPORT_CORNERS := slow typical fast
-ECO := $(ORFS) FLOW_VARIANT=eco
 ECO_MODES := func shift
 backend_section = $(firstword $(shell $(subst flow/config.mk,flow/backend.mk,$(call section,$(1))) | sha256sum))
 
@@ -16,8 +15,6 @@ FINAL_HASH := $(call hash,flow/final.tcl flow/final_timing.tcl scripts/clock_rep
   scripts/bus_report.tcl constraints/kv_slice.func.sdc,,$(ROUTE_HASH) $(call backend_section,FINAL REPORTS))
 ECO_HASH := $(call hash,flow/eco.tcl flow/eco_check.tcl flow/clock_groups.tcl constraints/kv_slice.shift.sdc,,\
   $(FINAL_HASH) $(call backend_section,ECO))
-IMAGE_HASH := $(call hash,scripts/routed_image.tcl scripts/unit_map.py scripts/congestion.py,,$(ECO_HASH))
-VIEWS_HASH := $(call hash,flow/views.tcl,,$(ECO_HASH))
 ECO_MAX_ROUNDS := $(shell sed -n 's/^export ECO_MAX_ROUNDS = //p' flow/backend.mk)
 
 # Clock report at each corner and bus report of a variant's final database, side by side,
@@ -32,14 +29,12 @@ define layout_reports
 	  RUN_LOG_NAME_STEM=6_bus; status=$$?; wait; exit $$status
 endef
 
-.PHONY: cts globalroute route final eco image views
+.PHONY: cts globalroute route final eco
 cts: $(STAMPS)/cts.$(CTS_HASH)
 globalroute: $(STAMPS)/globalroute.$(GLOBALROUTE_HASH)
 route: $(STAMPS)/route.$(ROUTE_HASH)
 final: $(STAMPS)/final.$(FINAL_HASH)
 eco: $(STAMPS)/eco.$(ECO_HASH)
-image: $(STAMPS)/image.$(IMAGE_HASH)
-views: $(STAMPS)/views.$(VIEWS_HASH)
 
 # The placement-level congestion check stands as grt where the Makefile has one, and
 # routing waits for it.
@@ -78,14 +73,17 @@ $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 # and the variant eco becomes a link to it; no clean round within ECO_MAX_ROUNDS fails
 # the stage, and so does a check that does not run. A round that has run, with its
 # checks, is stamped and not run again.
-$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/final.$(FINAL_HASH)
-	@[ -n "$(ECO_MAX_ROUNDS)" ] || { echo "eco: no ECO_MAX_ROUNDS in flow/backend.mk"; exit 1; }
-	[ -e $(STAMPS)/eco1.$(ECO_HASH) ] || rm -f $(STAMPS)/eco[0-9]*.*
-	from=base; clean=0; \
+# Rounds of a variant family: $(1) is its name (ecoN variants, linked as $(1) once clean),
+# $(2) the stamp hash, $(3) the settings of round 1 and $(4) those of every round.
+define eco_rounds
+	@[ -n "$(ECO_MAX_ROUNDS)" ] || { echo "$(1): no ECO_MAX_ROUNDS in flow/backend.mk"; exit 1; }
+	[ -e $(STAMPS)/$(1)1.$(2) ] || rm -f $(STAMPS)/$(1)[0-9]*.*
+	from=; clean=0; \
 	for round in $$(seq 1 $(ECO_MAX_ROUNDS)); do \
-	  variant=eco$$round; checks=$(BUILD)/reports/asap7/kv_slice/$$variant; \
-	  if [ ! -e $(STAMPS)/$$variant.$(ECO_HASH) ]; then \
-	    $(ORFS) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_FROM=$$from ECO_ROUND=$$round \
+	  variant=$(1)$$round; checks=$(BUILD)/reports/asap7/kv_slice/$$variant; \
+	  if [ $$round = 1 ]; then settings="$(3)"; else settings="ECO_FROM_DIR=$(BUILD)/results/asap7/kv_slice/$$from"; fi; \
+	  if [ ! -e $(STAMPS)/$$variant.$(2) ]; then \
+	    $(ORFS) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl $$settings $(4) ECO_ROUND=$$round \
 	      RUN_LOG_NAME_STEM=7_eco NUM_CORES=$(ROUTE_CORES) || exit 1; \
 	    $(ORFS) FLOW_VARIANT=$$variant do-6_report SKIP_REPORT_METRICS=1 || exit 1; \
 	    pids=; \
@@ -96,41 +94,28 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/final.$(FINAL_HASH)
 	        ECO_CHECK_REPORT=$$checks/7_check_$${mode}_$$corner.rpt \
 	        RUN_LOG_NAME_STEM=7_check_$${mode}_$$corner > /dev/null & pids="$$pids $$!"; \
 	    done; done; \
-	    for pid in $$pids; do wait $$pid || { echo "eco: a check of $$variant did not run"; exit 1; }; done; \
-	    touch $(STAMPS)/$$variant.$(ECO_HASH); \
+	    for pid in $$pids; do wait $$pid || { echo "$(1): a check of $$variant did not run"; exit 1; }; done; \
+	    touch $(STAMPS)/$$variant.$(2); \
 	  fi; \
 	  misses=0; \
 	  for mode in $(ECO_MODES); do for corner in $(REPORT_CORNERS); do \
 	    report=$$checks/7_check_$${mode}_$$corner.rpt; \
-	    [ -f $$report ] || { echo "eco: no check report $$report"; exit 1; }; \
+	    [ -f $$report ] || { echo "$(1): no check report $$report"; exit 1; }; \
 	    cat $$report; grep -qx "eco check $$mode $$corner: clean" $$report || misses=1; \
 	  done; done; \
 	  if [ $$misses = 0 ]; then clean=$$round; break; fi; \
 	  from=$$variant; \
 	done; \
-	if [ $$clean = 0 ]; then echo "eco: no clean round in $(ECO_MAX_ROUNDS)"; exit 1; fi; \
-	echo "eco: round $$clean is clean"; \
+	if [ $$clean = 0 ]; then echo "$(1): no clean round in $(ECO_MAX_ROUNDS)"; exit 1; fi; \
+	echo "$(1): round $$clean is clean"; \
 	for folder in results reports logs objects; do \
-	  rm -rf $(BUILD)/$$folder/asap7/kv_slice/eco; ln -s eco$$clean $(BUILD)/$$folder/asap7/kv_slice/eco; \
+	  rm -rf $(BUILD)/$$folder/asap7/kv_slice/$(1); ln -s $(1)$$clean $(BUILD)/$$folder/asap7/kv_slice/$(1); \
 	done
-	$(ECO) do-gds
-	$(call layout_reports,eco)
+	$(ORFS) FLOW_VARIANT=$(1) do-gds
+	$(call layout_reports,$(1))
+endef
+
+$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/final.$(FINAL_HASH)
+	$(call eco_rounds,eco,$(ECO_HASH),ECO_FROM_DIR=$(BUILD)/results/asap7/kv_slice/base)
 	rm -f $(STAMPS)/eco.* && touch $@
 
-# Picture of the routed layout for the README, with the cells coloured by unit.
-$(STAMPS)/image.$(IMAGE_HASH): $(STAMPS)/eco.$(ECO_HASH)
-	$(ECO) run RUN_SCRIPT=$(CURDIR)/scripts/routed_image.tcl RUN_LOG_NAME_STEM=7_routed_image \
-	  FIGURE=$(BUILD)/reports/asap7/kv_slice/eco/7_units.png
-	cp $(BUILD)/reports/asap7/kv_slice/eco/7_units.png doc/figures/kv_slice_units.png
-	rm -f $(STAMPS)/image.* && touch $@
-
-# One session for each corner and mode, side by side.
-$(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/eco.$(ECO_HASH)
-	status=0; pids=; \
-	for mode in $(ECO_MODES); do for corner in $(REPORT_CORNERS); do \
-	  $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_CORNER=$$corner VIEW_MODE=$$mode \
-	    RUN_LOG_NAME_STEM=8_views_$${mode}_$$corner > /dev/null & pids="$$pids $$!"; \
-	done; done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h "^views " $(BUILD)/logs/asap7/kv_slice/eco/8_views_*.log; exit $$status
-	rm -f $(STAMPS)/views.* && touch $@

@@ -1,13 +1,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # ROUTED DATABASE
-# One round of the ECO: it reads the final database and extraction of the variant named
-# by ECO_FROM and writes 6_1_fill.odb of its own variant, from which the final report
-# makes the next extraction. Round 1 trims the clock, moves strays, buffers the ports and
-# repairs; later rounds repair what the earlier rounds' new wires left. Each round is a
-# session of its own with one detailed route and no extraction: an extraction in the
-# session that routed drops the router's patch wires from the database.
-set from $::env(RESULTS_DIR)/../$::env(ECO_FROM)
+# One round of the ECO: it reads the final database and extraction in ECO_FROM_DIR and
+# writes 6_1_fill.odb of its own variant, from which the final report makes the next
+# extraction. Round 1 trims the clock, moves strays, buffers the ports and repairs; later
+# rounds repair what the earlier rounds' new wires left. Each round is a session of its
+# own with one detailed route and no extraction: an extraction in the session that routed
+# drops the router's patch wires from the database.
+# In the patch mode (ECO_PATCH = 1), round 1 applies the functional patch to the released
+# database in place of the clock and port work, and no round moves or removes a start cell
+# or touches the clock tree.
+set patch_mode [expr {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH)}]
+set from $::env(ECO_FROM_DIR)
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $from/6_final.odb
@@ -100,10 +104,53 @@ proc changed_nets { block } {
 # a larger margin reaches over a thousand endpoints, whose buffers a detailed route on
 # the routed die cannot finish.
 proc repair {} {
+  if { $::patch_mode } {
+    set ::env(SKIP_BUFFER_REMOVAL) 1
+    set ::env(SKIP_GATE_CLONING) 1
+    set ::env(SKIP_PIN_SWAP) 1
+  }
   repair_design_helper
   set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
   set_dont_use $::env(DONT_USE_CELLS)
   repair_timing_helper
+}
+
+# RESIZE IN PLACE
+# In the patch mode a start cell keeps its place, so a resize that would overlap a
+# neighbour in its row is taken back.
+proc keep_fitting_sizes { block } {
+  set rows {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set kept 0
+  set undone 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $::eco_cells $name] } {
+      continue
+    }
+    set old_master [lindex [dict get $::eco_cells $name] 0]
+    if { [[$inst getMaster] getName] eq $old_master } {
+      continue
+    }
+    set box [$inst getBBox]
+    set fits 1
+    foreach other [dict get $rows [$box yMin]] {
+      lassign $other x_min x_max neighbour
+      if { $neighbour ne $inst && $x_min < [$box xMax] && $x_max > [$box xMin] } {
+        set fits 0
+      }
+    }
+    if { $fits } {
+      incr kept
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster $old_master]
+      incr undone
+    }
+  }
+  puts "eco patch: $kept start cells resized in place, $undone resizes taken back"
 }
 
 # SLEW ON ROUTED NETS
@@ -161,7 +208,8 @@ proc split_slow_nets { block } {
 proc route_round { block } {
   set locked {}
   foreach inst [$block getInsts] {
-    if { [unchanged $inst] && [$inst getPlacementStatus] eq "PLACED" } {
+    set start [expr {$::patch_mode && [dict exists $::eco_cells [$inst getName]]}]
+    if { ([unchanged $inst] || $start) && [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -171,6 +219,15 @@ proc route_round { block } {
   set_placement_padding -global -left 0 -right 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  if { $::patch_mode } {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { [dict exists $::eco_cells $name]
+           && [lindex [dict get $::eco_cells $name] 1] ne [$inst getLocation] } {
+        error "eco patch: start cell $name moved"
+      }
+    }
   }
   set changed [changed_nets $block]
   foreach net $changed {
@@ -191,7 +248,11 @@ remove_fillers
 snapshot $block
 global_route -start_incremental
 
-if { $round == 1 } {
+if { $patch_mode && $round == 1 } {
+  source $::env(ECO_PATCH_SCRIPT)
+} elseif { $patch_mode } {
+  file copy -force $from/scan_chains.txt $::env(RESULTS_DIR)/scan_chains.txt
+} elseif { $round == 1 } {
   # CLOCK STRAYS
   # A register clocked from a leaf buffer far away gets a slow clock edge over the long
   # wire, beyond the 60 ps clock pin slew limit. Such a register moves to the nearest
@@ -298,6 +359,9 @@ if { $round == 1 } {
 
 repair
 split_slow_nets $block
+if { $patch_mode } {
+  keep_fitting_sizes $block
+}
 report_slack "round $round after repair"
 if { [llength [changed_nets $block]] > 0 } {
   route_round $block

@@ -1,6 +1,35 @@
 # HAND-OFF VIEWS
-# Checks of the views that the views stage writes into the eco variant.
-VIEWS = $(ECO_RESULTS)/views
+# The picture, the views and their checks come from the final variant: the patch of release 1.0.
+FINAL_VARIANT := patch
+FINAL := $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT)
+FINAL_RESULTS := $(BUILD)/results/asap7/kv_slice/$(FINAL_VARIANT)
+FINAL_REPORTS := $(BUILD)/reports/asap7/kv_slice/$(FINAL_VARIANT)
+IMAGE_HASH := $(call hash,scripts/routed_image.tcl scripts/unit_map.py scripts/congestion.py,,$(FINAL_STAMP))
+VIEWS_HASH := $(call hash,flow/views.tcl,,$(FINAL_STAMP))
+VIEWS = $(FINAL_RESULTS)/views
+
+.PHONY: image views
+image: $(STAMPS)/image.$(IMAGE_HASH)
+views: $(STAMPS)/views.$(VIEWS_HASH)
+
+# Picture of the routed layout for the README, with the cells coloured by unit.
+$(STAMPS)/image.$(IMAGE_HASH): $(FINAL_STAMP)
+	$(FINAL) run RUN_SCRIPT=$(CURDIR)/scripts/routed_image.tcl RUN_LOG_NAME_STEM=7_routed_image \
+	  FIGURE=$(BUILD)/reports/asap7/kv_slice/$(FINAL_VARIANT)/7_units.png
+	cp $(BUILD)/reports/asap7/kv_slice/$(FINAL_VARIANT)/7_units.png doc/figures/kv_slice_units.png
+	rm -f $(STAMPS)/image.* && touch $@
+
+# One session for each corner and mode, side by side.
+$(STAMPS)/views.$(VIEWS_HASH): $(FINAL_STAMP)
+	status=0; pids=; \
+	for mode in $(ECO_MODES); do for corner in $(REPORT_CORNERS); do \
+	  $(FINAL) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=8_views_$${mode}_$$corner > /dev/null & pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^views " $(BUILD)/logs/asap7/kv_slice/$(FINAL_VARIANT)/8_views_*.log; exit $$status
+	rm -f $(STAMPS)/views.* && touch $@
+
 
 .PHONY: check-abstract check-abstract-selftest model-compare
 
@@ -26,11 +55,11 @@ check-abstract-selftest:
 # reports are joined under the header of the first.
 model-compare:
 	for corner in $(REPORT_CORNERS); do \
-	  rm -f $(ECO_REPORTS)/8_model_compare_$$corner.rpt; \
-	  $(ECO) run RUN_SCRIPT=$(CURDIR)/scripts/model_compare.tcl MODEL_CORNER=$$corner \
+	  rm -f $(FINAL_REPORTS)/8_model_compare_$$corner.rpt; \
+	  $(FINAL) run RUN_SCRIPT=$(CURDIR)/scripts/model_compare.tcl MODEL_CORNER=$$corner \
 	    RUN_LOG_NAME_STEM=8_model_compare_$$corner > /dev/null || { echo "model-compare: $$corner failed"; exit 1; }; \
 	done
-	{ head -n 4 $(ECO_REPORTS)/8_model_compare_$(firstword $(REPORT_CORNERS)).rpt; \
-	  for corner in $(REPORT_CORNERS); do tail -n +5 $(ECO_REPORTS)/8_model_compare_$$corner.rpt; done; \
-	} > $(ECO_REPORTS)/8_model_compare.rpt
-	cat $(ECO_REPORTS)/8_model_compare.rpt
+	{ head -n 4 $(FINAL_REPORTS)/8_model_compare_$(firstword $(REPORT_CORNERS)).rpt; \
+	  for corner in $(REPORT_CORNERS); do tail -n +5 $(FINAL_REPORTS)/8_model_compare_$$corner.rpt; done; \
+	} > $(FINAL_REPORTS)/8_model_compare.rpt
+	cat $(FINAL_REPORTS)/8_model_compare.rpt

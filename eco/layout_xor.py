@@ -1,0 +1,73 @@
+"""XOR of two GDS files, layer by layer, with the box that holds each layer's differences.
+Fails unless every difference lies inside the given window."""
+
+import argparse
+import sys
+
+import klayout.db as db
+
+
+def fail(message):
+    print(f"layout_xor: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def top_cell(path):
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except Exception as error:
+        fail(f"cannot read {path}: {error}")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        fail(f"{path} has {len(tops)} top cells")
+    return layout, tops[0]
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("old")
+parser.add_argument("new")
+parser.add_argument("--window", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
+parser.add_argument("--report", required=True)
+options = parser.parse_args()
+
+old_layout, old_top = top_cell(options.old)
+new_layout, new_top = top_cell(options.new)
+if old_top.name != new_top.name:
+    fail(f"top cells differ: {old_top.name} and {new_top.name}")
+
+# LAYERS
+layers = {}
+for layout, index in ((old_layout, 0), (new_layout, 1)):
+    for layer in layout.layer_indexes():
+        info = layout.get_info(layer)
+        layers.setdefault((info.layer, info.datatype), [None, None])[index] = layer
+
+store = db.DeepShapeStore()
+store.threads = 4
+dbu = old_layout.dbu
+window = db.Box(*(int(round(value / dbu)) for value in options.window))
+outside = 0
+lines = [f"{'layer':>8} {'old shapes':>12} {'new shapes':>12} {'xor polygons':>13} {'xor area um2':>13}  box of the differences (um)"]
+for (number, datatype), (old_index, new_index) in sorted(layers.items()):
+    old_region = db.Region(old_top.begin_shapes_rec(old_index), store) if old_index is not None else db.Region()
+    new_region = db.Region(new_top.begin_shapes_rec(new_index), store) if new_index is not None else db.Region()
+    difference = old_region ^ new_region
+    count = difference.count()
+    area = difference.area() * dbu * dbu
+    box = difference.bbox()
+    if count == 0:
+        where = "none"
+    else:
+        where = f"{box.left * dbu:.3f} {box.bottom * dbu:.3f} {box.right * dbu:.3f} {box.top * dbu:.3f}"
+        if not window.contains(box.p1) or not window.contains(box.p2):
+            outside += 1
+            where += "  OUTSIDE"
+    lines.append(f"{number:>5}/{datatype:<2} {old_region.count():>12} {new_region.count():>12} {count:>13} {area:>13.3f}  {where}")
+
+verdict = "PASS" if outside == 0 else f"FAIL, {outside} layers differ outside the window"
+lines.append(f"layout_xor: window {' '.join(f'{value:.3f}' for value in options.window)} um: {verdict}")
+with open(options.report, "w") as report:
+    report.write("\n".join(lines) + "\n")
+print("\n".join(lines))
+sys.exit(0 if outside == 0 else 1)
