@@ -60,31 +60,16 @@ proc pins_of { cells direction } {
 set entry [registers {^entry\.word_register\.}]
 set mid [registers {^mid\.word_register\.}]
 set exit [registers {^exit_station\.word_register\.}]
-set station_outputs [pins_of [concat $entry $mid] output]
-set lane_inputs [pins_of [concat $mid $exit] input]
 set write_data [macro_pins wdata_in]
 set read_data [macro_pins rdata_out]
 set addresses [macro_pins {raddr_in waddr_in}]
 
 # NETS
-# A bus is the set of signal nets between its start and end pins. The stream lanes run
-# from the station registers to the next station, the write taps from the stations to
-# the macros' data pins, apart from the lanes, and the read data from the macros to the
-# first net shared with a lane.
-proc nets_of { pins } {
-  set found {}
-  foreach net [get_nets -of_objects $pins] {
-    if { $net ne "NULL" } {
-      dict set found [get_full_name $net] 1
-    }
-  }
-  return $found
-}
+source [file dirname [info script]]/bus_nets.tcl
 
-set lane_nets [nets_of [get_fanout -from $station_outputs -flat]]
-set lane_nets [dict filter [nets_of [get_fanin -to $lane_inputs -flat]] script {name value} {
-  dict exists $lane_nets $name
-}]
+# The write taps run from the stations to the macros' data pins, apart from the lanes,
+# and the read data from the macros to the first net shared with a lane.
+set lane_nets [stream_lane_nets]
 set tap_nets [dict filter [nets_of [get_fanin -to $write_data -flat]] script {name value} {
   expr {![dict exists $lane_nets $name]}
 }]
@@ -97,36 +82,14 @@ set address_nets [nets_of [get_fanin -to $addresses -flat]]
 proc layer_lengths { names } {
   set block [ord::get_db_block]
   set lengths {}
-  set decoder [odb::dbWireDecoder]
   foreach name [dict keys $names] {
     set net [$block findNet $name]
     if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" } {
       continue
     }
-    $decoder begin [$net getWire]
-    set layer ""
-    set last {}
-    while { 1 } {
-      set opcode [$decoder next]
-      if { $opcode == $odb::dbWireDecoder_END_DECODE } {
-        break
-      }
-      if { $opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_SHORT] } {
-        set layer [[$decoder getLayer] getName]
-        set last {}
-      } elseif { $opcode == $odb::dbWireDecoder_JUNCTION } {
-        set layer [[$decoder getLayer] getName]
-        set last [[$net getWire] getCoord [$decoder getJunctionValue]]
-      } elseif { $opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA] } {
-        set layer [[$decoder getLayer] getName]
-      } elseif { $opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT] } {
-        set point [$decoder getPoint]
-        if { [llength $last] } {
-          set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
-          dict incr lengths $layer $length
-        }
-        set last $point
-      }
+    foreach segment [wire_segments $net] {
+      lassign $segment layer x0 y0 x1 y1
+      dict incr lengths $layer [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     }
   }
   return $lengths

@@ -17,6 +17,22 @@ set cell_mw $::env(DROP_CELL_MW)
 set macro_mw 2.5
 set supply 0.7
 
+# A file of macro instances and their mW, one a line, replaces the 2.5 mW of each macro.
+set macro_powers {}
+if { [info exists ::env(DROP_MACRO_POWER)] } {
+  set channel [open $::env(DROP_MACRO_POWER)]
+  foreach line [split [read $channel] \n] {
+    if { [llength $line] == 0 } {
+      continue
+    }
+    if { [llength $line] != 2 || ![string is double -strict [lindex $line 1]] } {
+      utl::error PSM 903 "drop estimate: cannot read \"$line\" in $::env(DROP_MACRO_POWER)"
+    }
+    dict set macro_powers [string map {\\ {}} [lindex $line 0]] [lindex $line 1]
+  }
+  close $channel
+}
+
 # RESISTANCE
 # The kit's extraction values, and M7's sheet resistance for M8 and M9, which it leaves out.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -49,7 +65,16 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master getType] eq "BLOCK" } {
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$macro_mw * 1e-3}]
+    set power $macro_mw
+    if { [info exists ::env(DROP_MACRO_POWER)] } {
+      set name [string map {\\ {}} [$inst getName]]
+      if { ![dict exists $macro_powers $name] } {
+        utl::error PSM 904 "drop estimate: no power for macro $name in $::env(DROP_MACRO_POWER)"
+      }
+      set power [dict get $macro_powers $name]
+      puts [format "drop estimate: %s at %.3f mW" $name $power]
+    }
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power * 1e-3}]
   } elseif { [$master getType] eq "CORE" } {
     set share [expr {[$master getWidth] * [$master getHeight] / $cell_area}]
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$cell_mw * 1e-3 * $share}]

@@ -304,6 +304,11 @@ package kv_slice_bench_pkg;
       tick();
     endtask
 
+    // One row read into an empty slot.
+    task read_row(int head, int row, int id);
+      issue(make_instr(1'b0, 0, READ_ROW, head, row, 0, id), 1'b0, 8'h00, random_word());
+    endtask
+
     task issue_random(int append_pct, int read_pct, int valid_pct);
       bit [31:0] instr;
       bit [7:0]  tag;
@@ -340,12 +345,19 @@ package kv_slice_bench_pkg;
       idle(2);
     endtask
 
+    // A reset, a known word in every row, then data words in a share of the unowned slots.
+    task start_filled(int valid_pct);
+      start_reset(4);
+      prefill();
+      fill_valid_pct = valid_pct;
+    endtask
+
     // Row reads of the whole memory through one head.
     task dump_memory();
       idle(2);
       configure(4'b1000, make_head(0, 0, 0), make_head(0, 0, 0), make_head(0, 0, 0), make_head(0, 8, 0));
       for (int row = 0; row < ROWS; row++)
-        issue(make_instr(1'b0, 0, READ_ROW, 3, row, 0, row), 1'b0, 8'h00, random_word());
+        read_row(3, row, row);
       idle(8);
     endtask
 
@@ -435,9 +447,7 @@ package kv_slice_bench_pkg;
     endtask
 
     task test_boundary();
-      start_reset(4);
-      prefill();
-      fill_valid_pct = 30;
+      start_filled(30);
 
       // wrap past block 7, length 1 and 8, overlaps
       configure(4'b1111, make_head(7, 2, 30), make_head(3, 1, 15), make_head(0, 8, 127), make_head(5, 8, 100));
@@ -466,7 +476,7 @@ package kv_slice_bench_pkg;
       for (int i = 0; i < 40; i++)
         issue(make_instr(1'b1, i % 4, READ_NONE, 0, 0, 0, 0), 1'b1, 8'h00, random_word());
       for (int i = 0; i < 48; i++)
-        issue(make_instr(1'b0, 0, READ_ROW, i % 4, i + 100, 0, i), 1'b0, 8'h00, random_word());
+        read_row(i % 4, i + 100, i);
       for (int i = 0; i < 48; i++)
         issue(make_instr(1'b0, 0, READ_WINDOW, i % 4, 127 - i, i % 16, i), 1'b1, 8'h00, random_word());
       idle(4);
@@ -478,9 +488,7 @@ package kv_slice_bench_pkg;
     task test_hazard();
       int s;
 
-      start_reset(4);
-      prefill();
-      fill_valid_pct = 30;
+      start_filled(30);
       configure(4'b1111, make_head(0, 1, 5), make_head(1, 2, 20), make_head(4, 1, 0), make_head(5, 2, 0));
       idle(2);
 
@@ -497,7 +505,7 @@ package kv_slice_bench_pkg;
       issue(make_instr(1'b1, 2, READ_ROW, 3, 7, 0, 7), 1'b1, 8'h11, random_word());
       issue(make_instr(1'b1, 2, READ_ROW, 2, 1, 0, 8), 1'b1, 8'h12, random_word());
       idle(2);
-      issue(make_instr(1'b0, 0, READ_ROW, 2, 1, 0, 9), 1'b0, 8'h00, random_word());
+      read_row(2, 1, 9);
       idle(6);
 
       // a read replaces a valid word
@@ -530,7 +538,7 @@ package kv_slice_bench_pkg;
       end
       idle(12);
       for (int k = 0; k < 4; k++)
-        issue(make_instr(1'b0, 0, READ_ROW, 1, k, 0, 30 + k), 1'b0, 8'h00, random_word());
+        read_row(1, k, 30 + k);
       idle(4);
 
       // the same with windows, other heads, and an invalid slot at S+1
@@ -560,7 +568,7 @@ package kv_slice_bench_pkg;
       issue(make_instr(1'b1, 0, READ_NONE, 0, 0, 0, 0), 1'b1, 8'h00, random_word());
       idle(2);
       for (int k = 8; k < 12; k++)
-        issue(make_instr(1'b0, 0, READ_ROW, 0, k, 0, 50 + k), 1'b0, 8'h00, random_word());
+        read_row(0, k, 50 + k);
       idle(6);
 
       // dense traffic on small regions
@@ -581,9 +589,7 @@ package kv_slice_bench_pkg;
 
     // TEST: TAGS
     task test_tags();
-      start_reset(4);
-      prefill();
-      fill_valid_pct = 20;
+      start_filled(20);
 
       // every read tag, over words of every kind
       for (int t = 0; t < 128; t++) begin
@@ -708,7 +714,7 @@ package kv_slice_bench_pkg;
         if (!plan_valid.exists(start + 2)) plan_slot(start + 2, 1'b1, 8'h44, random_word());
         while (cycle < first + 16) tick();
         for (int row = 0; row < 4; row++)
-          issue(make_instr(1'b0, 0, READ_ROW, 1, row, 0, row), 1'b0, 8'h00, random_word());
+          read_row(1, row, row);
         issue(make_instr(1'b0, 0, READ_WINDOW, 2, 0, 0, 9), 1'b0, 8'h00, random_word());
         idle(6);
       end
@@ -747,9 +753,7 @@ package kv_slice_bench_pkg;
       int first;
       int pick;
 
-      start_reset(4);
-      prefill();
-      fill_valid_pct = 30;
+      start_filled(30);
       configure(4'b1111, make_head(0, 2, 4), make_head(2, 2, 0), make_head(4, 1, 0), make_head(5, 0, 0));
       idle(2);
 
@@ -782,7 +786,7 @@ package kv_slice_bench_pkg;
       issue(make_instr(1'b1, 1, READ_NONE, 0, 0, 0, 0), 1'b1, 8'h08, random_word());
       idle(2);
       for (int k = 0; k < 10; k++)
-        issue(make_instr(1'b0, 0, READ_ROW, 1, k, 0, 60 + k), 1'b0, 8'h00, random_word());
+        read_row(1, k, 60 + k);
       issue(make_instr(1'b0, 0, READ_WINDOW, 1, 0, 5, 70), 1'b1, 8'h00, random_word());
       idle(6);
 
@@ -811,9 +815,9 @@ package kv_slice_bench_pkg;
       issue(make_instr(1'b1, 3, READ_NONE, 0, 0, 0, 0), 1'b1, 8'h00, random_word());
       idle(2);
       for (int k = 2; k < 6; k++)
-        issue(make_instr(1'b0, 0, READ_ROW, 2, k, 0, 80 + k), 1'b0, 8'h00, random_word());
+        read_row(2, k, 80 + k);
       for (int k = 8; k < 11; k++)
-        issue(make_instr(1'b0, 0, READ_ROW, 3, k, 0, 80 + k), 1'b0, 8'h00, random_word());
+        read_row(3, k, 80 + k);
       idle(6);
 
       // drops in the slots after a packet that updates their head, alone and with an append to that head
@@ -828,7 +832,7 @@ package kv_slice_bench_pkg;
         end
         idle(10);
         for (int k = 4; k < 10; k++)
-          issue(make_instr(1'b0, 0, READ_ROW, 1, k, 0, 100 + k), 1'b0, 8'h00, random_word());
+          read_row(1, k, 100 + k);
         idle(4);
       end
 
@@ -850,7 +854,7 @@ package kv_slice_bench_pkg;
         end
         while (cycle < first + 16) tick();
         for (int row = 0; row < 4; row++)
-          issue(make_instr(1'b0, 0, READ_ROW, row % 3, row, 0, row), 1'b0, 8'h00, random_word());
+          read_row(row % 3, row, row);
         idle(6);
       end
 
