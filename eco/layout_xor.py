@@ -1,5 +1,5 @@
-"""XOR of two GDS files, layer by layer, with the box that holds each layer's differences.
-Fails unless every difference lies inside the given window."""
+"""XOR of two GDS files, layer by layer. Fails on a difference outside the window around the patch's
+cells and outside the pin boxes of the nets that the ECO rounds routed again, each grown by a margin."""
 
 import argparse
 import sys
@@ -28,6 +28,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("old")
 parser.add_argument("new")
 parser.add_argument("--window", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
+parser.add_argument("--nets", nargs="*", default=[], help="reports of the rerouted nets' pin boxes")
+parser.add_argument("--net-margin", type=float, default=5.0)
 parser.add_argument("--report", required=True)
 options = parser.parse_args()
 
@@ -46,27 +48,49 @@ for layout, index in ((old_layout, 0), (new_layout, 1)):
 store = db.DeepShapeStore()
 store.threads = 4
 dbu = old_layout.dbu
-window = db.Box(*(int(round(value / dbu)) for value in options.window))
+
+
+def box(x0, y0, x1, y1):
+    return db.Box(*(int(round(value / dbu)) for value in (x0, y0, x1, y1)))
+
+
+# WINDOWS
+allowed = db.Region(box(*options.window))
+net_count = 0
+for path in options.nets:
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    for line in lines:
+        fields = line.split()
+        if len(fields) != 6 or fields[0] != "net":
+            fail(f"{path}: unread line '{line}'")
+        x0, y0, x1, y1 = map(float, fields[2:])
+        margin = options.net_margin
+        allowed.insert(box(x0 - margin, y0 - margin, x1 + margin, y1 + margin))
+        net_count += 1
+allowed.merge()
+
 outside = 0
-lines = [f"{'layer':>8} {'old shapes':>12} {'new shapes':>12} {'xor polygons':>13} {'xor area um2':>13}  box of the differences (um)"]
+lines = [f"{'layer':>8} {'old shapes':>12} {'new shapes':>12} {'xor polygons':>13} {'xor area um2':>13} {'outside':>8}  box of the differences (um)"]
 for (number, datatype), (old_index, new_index) in sorted(layers.items()):
     old_region = db.Region(old_top.begin_shapes_rec(old_index), store) if old_index is not None else db.Region()
     new_region = db.Region(new_top.begin_shapes_rec(new_index), store) if new_index is not None else db.Region()
     difference = old_region ^ new_region
     count = difference.count()
     area = difference.area() * dbu * dbu
-    box = difference.bbox()
-    if count == 0:
-        where = "none"
-    else:
-        where = f"{box.left * dbu:.3f} {box.bottom * dbu:.3f} {box.right * dbu:.3f} {box.top * dbu:.3f}"
-        if not window.contains(box.p1) or not window.contains(box.p2):
-            outside += 1
-            where += "  OUTSIDE"
-    lines.append(f"{number:>5}/{datatype:<2} {old_region.count():>12} {new_region.count():>12} {count:>13} {area:>13.3f}  {where}")
+    stray = (difference - allowed).count() if count else 0
+    where = "none"
+    if count:
+        frame = difference.bbox()
+        where = f"{frame.left * dbu:.3f} {frame.bottom * dbu:.3f} {frame.right * dbu:.3f} {frame.top * dbu:.3f}"
+    if stray:
+        outside += 1
+    lines.append(f"{number:>5}/{datatype:<2} {old_region.count():>12} {new_region.count():>12} {count:>13} {area:>13.3f} {stray:>8}  {where}")
 
-verdict = "PASS" if outside == 0 else f"FAIL, {outside} layers differ outside the window"
-lines.append(f"layout_xor: window {' '.join(f'{value:.3f}' for value in options.window)} um: {verdict}")
+verdict = "PASS" if outside == 0 else f"FAIL, {outside} layers differ outside the windows"
+lines.append(f"layout_xor: window {' '.join(f'{value:.3f}' for value in options.window)} um and {net_count} rerouted nets: {verdict}")
 with open(options.report, "w") as report:
     report.write("\n".join(lines) + "\n")
 print("\n".join(lines))

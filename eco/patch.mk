@@ -49,15 +49,16 @@ $(FINAL_STAMP): $(STAMPS)/synth.$(SYNTH_HASH) $(STAMPS)/base-1.0.$(BASE_1_0_HASH
 	rm -f $(STAMPS)/patch.* && touch $@
 
 # RELEASE 1.1 CHECKS
-# The abstract must equal release 1.0's, by the SHA-256 sum of run 11's, and the layout may
-# differ from release 1.0's only within PATCH_XOR_MARGIN um of the patch's cells.
+# The abstract must equal release 1.0's, by the SHA-256 sum of run 11's. The layout may differ
+# from release 1.0's only within PATCH_XOR_MARGIN um of the patch's cells, or within 5 um of
+# the pins of a net that an ECO round routed again.
 PATCH_XOR_MARGIN := 20
 PATCH_REPORT := $(BUILD)/reports/asap7/kv_slice/patch1/7_patch.rpt
 layout_xor = region=$$(sed -n 's/^region \(.*\) um$$/\1/p' $(PATCH_REPORT)); \
   [ -n "$$region" ] || { echo "layout-xor: no region in $(PATCH_REPORT)"; exit 1; }; \
   window=$$(echo $$region | awk -v margin=$(1) '{ print $$1 - margin, $$2 - margin, $$3 + margin, $$4 + margin }'); \
   $${PYTHON_EXE:-python3} -B eco/layout_xor.py $(BASE_1_0_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.gds \
-    --window $$window --report $(2)
+    --window $$window --nets $$(ls $(BUILD)/reports/asap7/kv_slice/patch[0-9]*/7_eco_nets.rpt) --report $(2)
 
 .PHONY: check-abstract-1.0 check-abstract-1.0-selftest layout-xor layout-xor-selftest
 

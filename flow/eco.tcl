@@ -236,6 +236,26 @@ proc route_round { block } {
     }
   }
   puts "eco: [llength $changed] nets to route again"
+  set report [open $::env(REPORTS_DIR)/7_eco_nets.rpt w]
+  foreach net $changed {
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found x y
+      lappend xs [ord::dbu_to_microns $x]
+      lappend ys [ord::dbu_to_microns $y]
+    }
+    foreach port [$net getBTerms] {
+      set box [$port getBBox]
+      lappend xs [ord::dbu_to_microns [$box xMin]]
+      lappend ys [ord::dbu_to_microns [$box yMin]]
+    }
+    if { [llength $xs] > 0 } {
+      puts $report [format "net %s %.3f %.3f %.3f %.3f" [$net getName] [tcl::mathfunc::min {*}$xs] \
+        [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
+  }
+  close $report
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1 -droute_end_iter 64
 }

@@ -16,3 +16,34 @@ gds = "$results/patch/6_final.gds"
 start = "$release/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 is a functional ECO on release 1.0's routed database"
+except = [
+  # the new register decode[43] is a new sink of the clock tree, on the ungated leaf of decode[42:41]
+  "decoder.decode[43]$_SDFF_PP0_",
+  # gates of the old next-state cones of entry.out_valid and entry.out_tag[7:0], swept once they drove nothing
+  "_126868_", "_126872_", "_126873_", "_126874_", "_126875_", "_126876_", "_126877_",
+  "_126878_", "_126879_", "_126880_", "_126881_", "_126882_", "_126883_", "_126884_",
+  "_126885_", "_126886_", "_126887_", "_128254_", "_128255_", "_128256_", "_128258_",
+  "_128382_", "hold13424", "hold13821", "hold13900", "place10478", "place11287", "place12703",
+]
+
+# Bounds on the patch, from the first complete patched and repaired run (65 cells added, 28 removed,
+# none resized or moved, 235 nets rerouted) with 25% margin. No start cell may move or be resized.
+[[goal]]
+figure = "cells_added"
+max = 81
+
+[[goal]]
+figure = "cells_removed"
+max = 35
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 294
