@@ -2,7 +2,18 @@ Integration of kv_slice
 =======================
 
 ``kv_slice`` is a hard block of 277.02 x 92.34 um that the chip places 256 times on its stream rings, each slice abutting its neighbours on the west and east edges.
-These notes give what the chip team needs to place, connect, time and power it. The figures come from run 11 (commit b2516ce) unless a row says otherwise.
+These notes give what the chip team needs to place, connect, time and power it. They describe release 1.1, and the figures come from run 13 unless a row says otherwise.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 adds one operation and is made as an ECO on release 1.0's routed database (Release 1.1 patch). For the chip:
+
+* Read operation 3 of the instruction word, reserved in release 1.0, now drops the owned slot: it leaves the east pins with ``stream_out_valid`` low and tag 0 (Interface of kv_slice, Operations). Schedules that never issue operation 3 behave as before.
+* The abstract is unchanged: ``kv_slice.lef`` equals release 1.0's byte for byte, so the chip's floorplan, pin access and grid connection stand.
+* The outline, pins, macros, grid, the placement of every release 1.0 cell and the clock tree are as released. The GDS differs from release 1.0's only around the patch's cells near the south-west corner and along the nets that the ECO routed again.
+* Chain 1 is one flip-flop longer (447), since the new register joins it. The other chains keep 446.
+* The netlist, the parasitics and the timing models are new, and the chip must take all of them from release 1.1.
 
 Outline and abutment
 --------------------
@@ -66,10 +77,11 @@ Scan
 ================ ================ ================= ====================
 Chain            Input            Output            Length
 ================ ================ ================= ====================
-``i`` = 0 to 7   ``scan_in[i]``   ``scan_out[i]``   446 flip-flops each
+0, 2 to 7        ``scan_in[i]``   ``scan_out[i]``   446 flip-flops each
+1                ``scan_in[1]``   ``scan_out[1]``   447 flip-flops
 ================ ================ ================= ====================
 
-The chains are shifted on the rising edge of ``clk`` while ``scan_en`` is high, at up to 100 MHz. Each stage inverts, and with 446 stages a bit leaves a chain uninverted 446 cycles after it enters.
+The chains are shifted on the rising edge of ``clk`` while ``scan_en`` is high, at up to 100 MHz. Each stage inverts, so a bit leaves a chain of 446 stages uninverted 446 cycles after it enters, and chain 1 inverted after 447 cycles.
 The tester must hold ``scan_en`` stable for at least 6 clock cycles before any edge that uses its new value, since paths from ``scan_en`` are timed with a 6-cycle multicycle (Interface of kv_slice, Scan).
 The shift-mode timing models (``kv_slice_shift_*.lib``) carry the arcs from ``scan_in`` and to ``scan_out`` at the 10 ns shift clock, so the chip can time its chains through the slice.
 
@@ -81,15 +93,16 @@ Its grid ends in straps on M8 and M9, 1.6 um wide and 5.4 um apart for each net,
 The static drop limit of 3% of the supply for each rail holds only with each rail fed over pad-sized areas on M9 at a pitch of 40 um or less.
 Sign-off assumes 16 um pads on a 40 um grid for each rail, the two rails alternating, each pad joined to every M9 strap of its rail that it crosses.
 
-=================== ======================================
-Figure              Value
-=================== ======================================
-Static drop, VDD    1.79%, 12.6 mV (estimate)
-Static drop, VSS    1.79%, 12.5 mV (estimate)
-Power on workload   190.9 mW (estimate)
-=================== ======================================
+==================================== ============================ ==========================
+Figure                               Sign-off (macro view + 2.5)  Macro view alone
+==================================== ============================ ==========================
+Power on the workload                190.9 mW                     150.9 mW
+Static drop, VDD                     1.79%, 12.6 mV               1.27%, 8.9 mV
+Static drop, VSS                     1.79%, 12.5 mV               1.26%, 8.8 mV
+==================================== ============================ ==========================
 
-These figures rest on the register file's typical-only view and are estimates.
+Every figure here rests on the register file's typical-only view and is an estimate.
+The sign-off run adds the specification's 2.5 mW a macro to the power that the macro's view gives on the workload (5.76 mW on average), so its drop covers the specification's case with margin. The second column takes the macros at their view's own power, from release 1.0's database (Power, Static drop at the macros' own power). The patch changes the power by under 0.01 mW.
 
 Keep-out
 --------
@@ -100,12 +113,12 @@ Above M5 the block's own wires cross it: signal wires and the M7 straps on M6 an
 Views
 -----
 
-``make views`` writes every view from the final database into ``build/kv_slice/results/asap7/kv_slice/eco/views``, one OpenROAD session for each corner and mode.
+``make views`` writes every view from the final database into ``build/kv_slice/results/asap7/kv_slice/patch/views``, one OpenROAD session for each corner and mode.
 
 ================================================ ================================================================
 File                                             Content
 ================================================ ================================================================
-``6_final.gds`` (in ``eco``)                     layout, written by ``make eco``
+``6_final.gds`` (in ``patch``)                   layout, written by ``make patch``
 ``kv_slice.lef``                                 abstract, keep-out open on M1 to M5, supply pins on M8 and M9
 ``kv_slice_{slow,typical,fast}.lib``             timing model of the functional mode (``scan_en`` at 0)
 ``kv_slice_shift_{slow,typical,fast}.lib``       timing model of scan shift (10 ns clock)

@@ -80,3 +80,13 @@ layout-xor-selftest:
 	  --window 0 0 1 1 --report $(SIM)/xor-bad/layout_xor.rpt
 	grep -q "layout_xor: window .*: FAIL" $(SIM)/xor-bad/layout_xor.rpt
 	@echo "layout-xor-selftest: a window of 1 um at the die's corner fails the XOR, as it must"
+
+# The patch fails when more registers change than its bound allows.
+.PHONY: patch-selftest
+patch-selftest:
+	mkdir -p $(SIM)/patch-bad
+	! python3 -B eco/cone_patch.py --old $(BASE_1_0_BASE)/1_2_yosys.v --new $(RESULTS)/1_2_yosys.v \
+	  --liberty $(PATCH_LIBERTY) --out $(SIM)/patch-bad/edits.tcl --report $(SIM)/patch-bad/cones.rpt \
+	  --max-registers 5 2> $(SIM)/patch-bad/error.txt
+	grep -q "10 registers change, more than the bound of 5" $(SIM)/patch-bad/error.txt
+	@echo "patch-selftest: a bound of 5 changed registers stops the patch, as it must"
