@@ -38,7 +38,7 @@ Own checks
 ----------
 
 These cover what the sign-off command does not measure. Each is run by ``make`` and has a self-test that feeds it a bad input and expects it to fail.
-``make ci`` runs the placed-database versions with their self-tests, and ``make signoff`` runs them on the ECO's final database.
+``make ci`` runs the placed-database versions with their self-tests, and ``make signoff`` runs them on the final database of the release 1.1 patch.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +65,15 @@ These cover what the sign-off command does not measure. Each is run by ``make`` 
    * - ``make clock-check``
      - the clock reports of the ECO stage at the slow, typical and fast corners: insertion delay, the macros' clock arrival against the registers', and skew among the register clock pins at most 50 ps
      - the slow corner's report with a skew limit of 1 ps
+   * - ``make check-abstract-1.0``
+     - the abstract of release 1.1 equals release 1.0's, by the SHA-256 sum of run 11's
+     - the abstract with its height grown by one row
+   * - ``make layout-xor``
+     - KLayout XOR of the final GDS against release 1.0's, layer by layer: no difference outside 20 um of the patch's cells or 5 um of the pins of a net that an ECO round routed again
+     - a window of 1 um at the die's corner and no rerouted nets
+   * - ``make patch-selftest``
+     - the patch's bound on registers whose next state changes (16), applied to release 1.0's and the new synthesized netlists
+     - a bound of 5
 
 In run 7 the ECO did not finish routing, so the scan shift, the floorplan check and the clock reports ran on the routed database before the ECO (run 7a), and passed. The clock check's self-test failed on that database's slow corner with a 1 ps limit, as it must.
 On run 9's ECO database, ``make signoff`` ran all of them: bench-8, the four-state reset check, the scan shift (520 bits through eight chains) and the clock reports passed, and the floorplan check failed chain 2 after 112 flip-flops, because its trace followed only BUF cells and hold repair had put an HB delay cell on a scan hop. The trace now follows both, and the check passed on that database; its self-test still fails.

@@ -242,8 +242,10 @@ proc route_round { block } {
     set ys {}
     foreach pin [$net getITerms] {
       lassign [$pin getAvgXY] found x y
-      lappend xs [ord::dbu_to_microns $x]
-      lappend ys [ord::dbu_to_microns $y]
+      if { $found } {
+        lappend xs [ord::dbu_to_microns $x]
+        lappend ys [ord::dbu_to_microns $y]
+      }
     }
     foreach port [$net getBTerms] {
       set box [$port getBBox]
