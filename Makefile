@@ -196,14 +196,17 @@ ci:
 # SIGN-OFF
 # Release 1.1 from a clean checkout: release 1.0 rebuilt from its own commit and compared, the
 # patch and its rounds, the views, then the sign-off command on the release 1.1 configuration
-# and the own checks. Each runs even when an earlier one fails, and the target fails if any did.
+# and the own checks, the sign-off run beside the own checks. Each runs even when another fails,
+# and the target fails if any did.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 SIGNOFF_CONFIG := signoff/kv_slice_1_1.toml
 SIGNOFF_ARGS ?=
 signoff: views image
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & pid=$$!; \
 	for check in bench-8 reset-x scan-shift-final check-floorplan-final clock-check check-abstract \
 	  check-abstract-1.0 model-compare layout-xor; do \
 	  $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
-	done; exit $$status
+	done; \
+	wait $$pid || { echo "make signoff: the sign-off run failed"; status=1; }; \
+	cat $(BUILD)/signoff.log; exit $$status
