@@ -39,6 +39,7 @@ The whole sign-off run passed 28 checks and failed two: ``frozen``, since the ta
     fail clock_tree: 1 changes: decoder.decode[43]$_SDFF_PP0_ (added)
 
 The 28 removed cells are exactly the swept gates, and the one clock tree change is the new register. Both went into the ``except`` list, and ``--only frozen,goals`` then passed.
+The committed patch joins the nearest branch of a leaf's repeater tree, and in run 13 three of those gates (``hold13424``, ``hold13900`` and ``place12703``) drive new gates and stay, so the list now holds the 25 gates that it sweeps.
 ``equiv`` (against the resynthesized netlist), ``rtl``, ``gatesim`` (with the drop run on the final netlist), ``bench``, ``coverage``, ``mutants``, ``structure``, timing, ``drc`` and ``lvs`` passed.
 
 =============================== ============ ============

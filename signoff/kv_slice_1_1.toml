@@ -17,13 +17,14 @@ start = "$release/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 is a functional ECO on release 1.0's routed database"
 except = [
-  # the new register decode[43] is a new sink of the clock tree, on the ungated leaf of decode[42:41]
+  # the new register decode[43] is a new sink of the clock tree, on the ungated leaf of decode[42]
   "decoder.decode[43]$_SDFF_PP0_",
-  # gates of the old next-state cones of entry.out_valid and entry.out_tag[7:0], swept once they drove nothing
+  # the 25 gates of the old next-state cones of entry.out_valid and entry.out_tag[7:0] that drive nothing once
+  # those registers take the new cones; the patch sweeps them
   "_126868_", "_126872_", "_126873_", "_126874_", "_126875_", "_126876_", "_126877_",
   "_126878_", "_126879_", "_126880_", "_126881_", "_126882_", "_126883_", "_126884_",
   "_126885_", "_126886_", "_126887_", "_128254_", "_128255_", "_128256_", "_128258_",
-  "_128382_", "hold13424", "hold13821", "hold13900", "place10478", "place11287", "place12703",
+  "_128382_", "hold13821", "place10478", "place11287",
 ]
 
 # Bounds on the patch, from the first complete patched and repaired run (65 cells added, 28 removed,
