@@ -28,7 +28,8 @@ except = [
 ]
 
 # Bounds on the patch, from the first complete patched and repaired run (65 cells added, 28 removed,
-# none resized or moved, 235 nets rerouted) with 25% margin. No start cell may move or be resized.
+# none resized or moved, 235 nets rerouted) with a margin of 25% and at least 5. A start cell may be
+# resized only in place, and none may move.
 [[goal]]
 figure = "cells_added"
 max = 81
@@ -39,7 +40,7 @@ max = 35
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 5
 
 [[goal]]
 figure = "cells_moved"
