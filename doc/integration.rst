@@ -55,9 +55,9 @@ Clock
 ======== ====================== ============ ======================
 Corner   Insertion delay (ps)   Skew (ps)    Clock pin slew (ps)
 ======== ====================== ============ ======================
-SS       354.6                  31.9
-TT       269.0                  36.0         44.2
-FF       221.3                  39.3
+SS       354.9                  31.6
+TT       269.2                  35.3         44.2
+FF       221.5                  39.0
 ======== ====================== ============ ======================
 
 Skew is among the register clock pins, from the project's clock report. The clock pin slew is judged by sign-off at TT only.
@@ -108,7 +108,7 @@ Keep-out
 --------
 
 The keep-out holds no cell and no shape on M1 to M5, and the abstract leaves it open on those layers, so that the chip can place its monitor there.
-Above M5 the block's own wires cross it: signal wires and the M7 straps on M6 and M7, and the M8 and M9 straps. In run 11's GDS the keep-out holds no shape on M1 to M5.
+Above M5 the block's own wires cross it: signal wires and the M7 straps on M6 and M7, and the M8 and M9 straps. In run 11's GDS the keep-out holds no shape on M1 to M5, and run 13's floorplan check finds no cell or supply shape there.
 
 Views
 -----
@@ -141,18 +141,18 @@ The block is timed here as the model was written: the function mode's constraint
 ========= ===================== ============ ============ ============ ============ ============ ============
 Corner    Ports                 Setup, model Setup, block Hold, model  Hold, block  Out, model   Out, block
 ========= ===================== ============ ============ ============ ============ ============ ============
-SS        ``stream_in_data[0]`` -27.4        -27.4        235.7        235.7
-SS        ``stream_in_*``       87.9         87.9         255.8        255.8
-SS        ``instr_word*``       -172.2       -172.2       253.0        253.0
-SS        ``stream_out_*``                                                          575.2        569.5
-TT        ``stream_in_data[0]`` -38.8        -38.8        189.7        189.7
-TT        ``stream_in_*``       40.4         40.4         200.7        200.7
-TT        ``instr_word*``       -146.0       -146.0       197.9        197.9
-TT        ``stream_out_*``                                                          421.0        427.8
-FF        ``stream_in_data[0]`` -44.4        -44.4        164.6        164.6
-FF        ``stream_in_*``       20.8         20.8         170.9        170.9
-FF        ``instr_word*``       -128.7       -128.7       172.0        172.0
-FF        ``stream_out_*``                                                          345.4        351.1
+SS        ``stream_in_data[0]`` -26.7        -26.7        235.4        235.4
+SS        ``stream_in_*``       119.7        119.7        256.6        256.6
+SS        ``instr_word*``       -171.9       -171.9       252.6        252.6
+SS        ``stream_out_*``                                                          575.2        569.3
+TT        ``stream_in_data[0]`` -39.8        -39.8        189.4        189.4
+TT        ``stream_in_*``       67.6         67.6         202.1        202.1
+TT        ``instr_word*``       -145.8       -145.8       197.5        197.5
+TT        ``stream_out_*``                                                          421.0        427.6
+FF        ``stream_in_data[0]`` -45.2        -45.2        164.4        164.4
+FF        ``stream_in_*``       40.5         40.5         171.1        171.1
+FF        ``instr_word*``       -128.5       -128.5       171.5        171.5
+FF        ``stream_out_*``                                                          345.2        350.9
 ========= ===================== ============ ============ ============ ============ ============ ============
 
 Setup and hold agree exactly, because the model's input constraints are single values. Clock-to-output differs by up to 7 ps at the worst port: the model takes the output driver's table at a lumped load, while the block uses the routed parasitics of the port net.

@@ -38,3 +38,6 @@ Checks
 
 The sign-off configuration ``signoff/kv_slice_1_1.toml`` (name ``kv_slice-1.1``) includes the locked limits unchanged. Its ``[frozen]`` table starts from release 1.0's final database and keeps ports, pins, pin order, outline, placement and the clock tree.
 ``make check-abstract-1.0`` compares the new abstract with release 1.0's by SHA-256, and ``make layout-xor`` compares the GDS with release 1.0's layer by layer and fails on a difference more than 20 um from the patch's cells.
+
+In run 13 every check of the sign-off configuration passed, and so did every own check but the XOR.
+The cell layers differ from release 1.0's only in the patch's corner of the die, but the routing layers differ across it: each detailed route of the rounds visits the whole die in its first pass and reroutes nets that the patch did not change (178 rerouted, 91 changed). The XOR stays open until the rounds route only the changed nets, with every other net held as special wires.

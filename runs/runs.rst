@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is in ps at the slow corner, hold at the fast corner, with the flow's constraints, except for the sign-off figures of runs 4, 7a, 8 to 12.
+One row for each run that decided something. Slack is in ps at the slow corner, hold at the fast corner, with the flow's constraints, except for the sign-off figures of runs 4, 7a and 8 to 13.
 Placed figures use placement parasitics and ideal clocks. A run's commit is the first one that holds all of its files.
 
 ==== ========= ========== ======== ======= ======== ======== ======== ====== ======== ====== ==============================================
@@ -20,11 +20,12 @@ Run  Commit    Stage      Cells    WNS     TNS      Hold     Overflow DRC    Are
 10   a3baf80   ECO        68,880   +6.8    0        +3.1     --       0      7,508    --     two rounds, a session each; SIGNOFF OPEN, 2 slew pins
 11   b2516ce   ECO        68,880   +6.5    0        +5.2     --       0      7,508    49.1%  clean checkout, rounds until clean (3); SIGNOFF PASS
 12   --        patch      69,224   +6.6    0        +5.2     --       0      7,511    49.1%  release 1.1 patch of run 11, one round; frozen unlisted
+13   2c334ff   patch      69,224   +3.5    0        +5.2     --       0      7,510    49.1%  clean checkout, 1.0 rebuilt, two rounds; SIGNOFF PASS
 ==== ========= ========== ======== ======= ======== ======== ======== ====== ======== ====== ==============================================
 
 Cells are the synthesized count. Run 3 (*) was synthesized while the decoder was being changed, so its netlist does not hold the decoder of any commit; run 4 routes it. Area is standard-cell area without fill and taps; utilization counts cells, taps and macros over the core.
 
-Records: `Run 1 and 2 <r01_first_placement.rst>`_, `Run 4 <r04_first_route_signoff.rst>`_, `Run 6 <r06_grid_trial.rst>`_, `Run 7 <r07_full_run.rst>`_, `Runs 8 to 10 <r08_eco_rounds.rst>`_, `Run 11 <r11_clean_signoff.rst>`_, `Run 12 <r12_patch_trial.rst>`_.
+Records: `Run 1 and 2 <r01_first_placement.rst>`_, `Run 4 <r04_first_route_signoff.rst>`_, `Run 6 <r06_grid_trial.rst>`_, `Run 7 <r07_full_run.rst>`_, `Runs 8 to 10 <r08_eco_rounds.rst>`_, `Run 11 <r11_clean_signoff.rst>`_, `Run 12 <r12_patch_trial.rst>`_, `Run 13 <r13_release_1_1.rst>`_.
 Runs 8 and 9 ran ECO scripts that were changed after them and never committed in those forms, so they name no commit; their record states the differences. Their figures are sign-off's, and run 9's DRC column counts the V1 enclosure markers that the in-session extraction caused.
 Run 7a is run 7's routed database before the ECO, judged by the whole sign-off run; its figures are sign-off's. Run 7's row gives the ECO session's figures after repair, before its detailed route, which did not finish.
 Run 3's density comparison, after three global-route rounds: 141 overflows at 0.60 against 498 at 0.45, and placed slack +54.3 against +3.3 ps, so 0.60 stays.
