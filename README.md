@@ -5,51 +5,74 @@ It holds the key and value windows of up to four attention heads in 128 rows of 
 A 1024-bit stream word enters on the west edge and leaves on the east edge three cycles later. On scheduled cycles the slice takes the word off the stream as an appended row, or replaces it with a row or a transposed key tile read from its memory.
 It is one flat block in ASAP7 at 941 ps (1.0625 GHz), with a functional mode and a 100 MHz scan shift mode.
 
+Release 1.1 adds one operation to release 1.0: read operation 3 drops the owned slot, so that a word leaves the ring at its last reader. It is made as an ECO on release 1.0's routed database, which keeps release 1.0's outline, pins, placement, clock tree and abstract.
+
 ![Routed layout, cells coloured by unit](doc/figures/kv_slice_units.png)
 
-Run 11's routed database after the ECO, drawn by `scripts/unit_map.py`. The standard cells are coloured by unit: decoder purple, entry station blue, banks green, mid station orange, exit station red, clock tree black. The sixteen macros are the grey boxes in four columns of facing pairs, and the keep-out for the chip's monitor is the dashed square at 40% of the length.
+Run 13's routed database of release 1.1, drawn by `scripts/unit_map.py`. The standard cells are coloured by unit: decoder purple, entry station blue, banks green, mid station orange, exit station red, clock tree black. The sixteen macros are the grey boxes in four columns of facing pairs, and the keep-out for the chip's monitor is the dashed square at 40% of the length.
 
 ## Targets and results
 
-Every figure below comes from run 11, one `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder, on the committed state of commit b2516ce. Its sign-off figures are in `runs/signoff.csv`, and its record is in [runs](runs/r11_clean_signoff.rst).
+Every figure below comes from run 13, one `make signoff SIGNOFF_ARGS="--record --out build/signoff-r13"` from a clean checkout with an empty build folder, on the committed state of commit 2c334ff. It rebuilt release 1.0 from its own commit, compared it with the delivered checksums, patched it and repaired it. Its sign-off figures are in `runs/signoff.csv` under `kv_slice-1.1`, and its record is in [runs](runs/r13_release_1_1.rst).
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| 941 ps, setup at SS with 5% OCV and 30 ps uncertainty | +6.5 ps (func); +5.46 ns in shift | 11, b2516ce | met |
-| Hold at every corner, 8 ps uncertainty | +5.2 ps at FF, +14.1 ps at SS, +9.8 ps at TT, the same in shift | 11, b2516ce | met |
-| Stream latency at most 4 cycles | 3 cycles, bench on RTL and on the final netlist | 11, b2516ce | met |
-| Read latency at most 7 cycles | 5 cycles, bench on RTL and on the final netlist | 11, b2516ce | met |
-| One 1024-bit read and one append each cycle | 1024 and 1024 bits a cycle, sustained | 11, b2516ce | met |
-| 3:1 outline, long axis east-west; die at most 25,600 um2 | 277.02 x 92.34 um, 3.000:1, 25,580 um2, fixed at RTL freeze | 11, b2516ce | met |
-| Starting utilization 46% | 47.2% at the floorplan; standard cells 7,508 um2 after the ECO | 11, b2516ce | met |
-| Keep-out 20 x 20 um at 40%: no cells, no M1 to M5 | no cell and no supply shape; obstructions on M1 to M5; the abstract open there on M1 to M5 | 11, b2516ce | met |
-| Pins: stream west and east at one y, control south-west | all pins on their edges, bit-major, same y | 11, b2516ce | met |
-| Signal on M1 to M7 only | sign-off routing check passes, top layer M7 | 11, b2516ce | met |
-| Static drop 3% a rail at 2.5 mW a macro | 1.79% (12.6 mV), pads on a 40 um grid; an estimate (typical-only macro view) | 11, b2516ce | met |
-| SLVT at most 35% of cells | 4.3% of 68,564 cells | 11, b2516ce | met |
-| Full scan, eight chains | 3,568 SDFH flip-flops in 8 chains of 446, shifted end to end on the final netlist | 11, b2516ce | met |
-| Clock skew, own target 50 ps | 31.9 ps at SS, 36.0 at TT, 39.3 at FF; insertion delay 355, 269, 221 ps | 11, b2516ce | met |
-| Clock pin slew 60 ps at TT, port registers within 30 ps | 44.2 ps; port registers within 20.1 ps | 11, b2516ce | met |
-| Slew, capacitance and fanout; port buffers | no pin over a limit at any corner; every input buffered | 11, b2516ce | met |
-| DRC and LVS | no marker beyond stock classes; LVS matches | 11, b2516ce | met |
-| Equivalence, final netlist against synthesis and RTL | equal to both | 11, b2516ce | met |
-| Bus plan, frozen with the RTL | worst stage +29.6 ps at SS (read data); stream lanes 45% of their wire on M5 to M7; figures in the bus plan | 11, b2516ce | recorded |
-| Size, planned about 48,000 cells (an estimate) | 68,880 standard cells mapped (limit 96,000); 43,628 for the 8-bank build | 11, b2516ce | recorded |
-| Power on the workload | 190.9 mW; an estimate (typical-only macro view) | 11, b2516ce | recorded |
+| 941 ps, setup at SS with 5% OCV and 30 ps uncertainty | +3.5 ps (func); +5.43 ns in shift | 13, 2c334ff | met |
+| Hold at every corner, 8 ps uncertainty | +5.2 ps at FF, +14.6 ps at SS, +9.8 ps at TT, the same in shift | 13, 2c334ff | met |
+| Stream latency at most 4 cycles | 3 cycles, bench on RTL and on the final netlist | 13, 2c334ff | met |
+| Read latency at most 7 cycles | 5 cycles, bench on RTL and on the final netlist | 13, 2c334ff | met |
+| One 1024-bit read and one append each cycle | 1024 and 1024 bits a cycle, sustained | 13, 2c334ff | met |
+| 3:1 outline, long axis east-west; die at most 25,600 um2 | 277.02 x 92.34 um, 3.000:1, 25,580 um2, release 1.0's | 13, 2c334ff | met |
+| Starting utilization 46% | 47.2% at release 1.0's floorplan; standard cells 7,510 um2 after the patch | 13, 2c334ff | met |
+| Keep-out 20 x 20 um at 40%: no cells, no M1 to M5 | no cell and no supply shape; obstructions on M1 to M5; the abstract open there on M1 to M5 | 13, 2c334ff | met |
+| Pins: stream west and east at one y, control south-west | release 1.0's pins, unchanged (frozen check) | 13, 2c334ff | met |
+| Signal on M1 to M7 only | sign-off routing check passes, top layer M7 | 13, 2c334ff | met |
+| Static drop 3% a rail at 2.5 mW a macro | 1.79% (12.6 mV) with 2.5 mW added to each macro view's own power; 1.27% at the view's power alone (run 11's database); pads on a 40 um grid; estimates (typical-only macro view) | 13, 2c334ff | met |
+| SLVT at most 35% of cells | 4.3% of 68,588 cells | 13, 2c334ff | met |
+| Full scan, eight chains | 3,569 SDFH flip-flops, chain 1 of 447 and seven of 446, shifted end to end on the final netlist | 13, 2c334ff | met |
+| Clock skew, own target 50 ps | 31.6 ps at SS, 35.3 at TT, 39.0 at FF; insertion delay 355, 269, 222 ps | 13, 2c334ff | met |
+| Clock pin slew 60 ps at TT, port registers within 30 ps | 44.2 ps; port registers within 19.6 ps | 13, 2c334ff | met |
+| Slew, capacitance and fanout; port buffers | no pin over a limit at any corner; every input buffered | 13, 2c334ff | met |
+| DRC and LVS | no marker beyond stock classes; LVS matches | 13, 2c334ff | met |
+| Equivalence, final netlist against the resynthesized RTL and the RTL | equal to both | 13, 2c334ff | met |
+| Frozen against release 1.0: ports, pins, pin order, outline, placement, clock tree | unchanged but for the new register's clock sink and the 25 swept gates; 49 cells added, 25 removed, none moved, 178 nets rerouted (goals 81, 35, 0 and 294) | 13, 2c334ff | met |
+| Abstract as release 1.0's | `kv_slice.lef` equal to release 1.0's by SHA-256 | 13, 2c334ff | met |
+| Release 1.0 rebuilt from its own commit | final DEF and netlist equal to the delivered SHA-256 sums | 13, 2c334ff | met |
+| Layout differs from release 1.0 only around the patch (XOR by layer) | cell layers only within x 1.2 to 79.2 um, y 1.1 to 15.9 um; M1 to M7 and their vias also differ away from the patch, out to x 269 um | 13, 2c334ff | open |
+| Bus plan, frozen with the RTL | worst stage +28.6 ps at SS (read data); figures of release 1.0 in the bus plan | 13, 2c334ff | recorded |
+| Size, planned about 48,000 cells (an estimate) | 69,224 standard cells mapped for the release 1.1 RTL, 60,677 without buffers and ties (sign-off bound 144,000); 43,628 for the 8-bank build of release 1.0 | 13, 2c334ff | recorded |
+| Power on the workload | 190.95 mW as sign-off counts it (each macro at its view's power plus 2.5 mW); 150.9 mW with the view's own power (run 11); estimates | 13, 2c334ff | recorded |
 
 ## Status
 
-The design is **signed off**: run 11 gives SIGNOFF PASS at `kv_slice`, with 27 checks passed and none open, and every own check passes on its database (scan shift through all eight chains, the floorplan and scan targets, the clock reports, the abstract, bench-8 and the four-state reset check). `signoff/pending` is empty.
+Release 1.1 is **signed off** by the sign-off command: run 13 gives SIGNOFF PASS at `kv_slice-1.1`, with 28 checks passed (`frozen`, `equiv`, `rtl` and `goals` among them) and lock, antenna, rebuilt, levels, faults and record not applicable. Its own checks passed on the final database but one: bench-8 (all ten runs), the four-state reset check, scan shift through all eight chains at their new lengths, the floorplan and scan targets, the clock reports, the abstract check and the abstract's equality with release 1.0's, and the model comparison.
 
-Closed: the specification and interface, the RTL at full size with `NUM_BANKS` = 16, the testbench (all nine runs pass, 100% line and branch coverage, mutants 93% and 90% of control), the flow from synthesis through detailed routing and the ECO, which repeats rounds until its extraction shows no miss (three in run 11), setup and hold in both modes at every corner, the clocks, slew and capacitance, DRC and LVS, equivalence with the RTL, the latencies, throughput, outline, keep-out, pins, layers, scan, Vt share and the static drop. The hand-off views (`make views`) are written from run 11's database, one session for each corner and mode; the [integration notes](doc/integration.rst) describe them.
+Open: the layout XOR against release 1.0 (`make layout-xor`) fails. The cell layers differ only around the patch (x 1.2 to 79.2 um, y 1.1 to 15.9 um), but M1 to M7 and their vias also differ away from it, out to x 269 um, because the patch's detailed routes visit the whole die and reroute nets that the patch did not touch (178 nets rerouted, 91 changed by the rounds). It stands in `signoff/pending` with its figures. The lock check is not applicable in a clone; run in the project's checkout (`signoff run signoff/kv_slice_1_1.toml --only lock`), it passes.
 
-Open: nothing in sign-off. The lock check was not applicable in run 11's clone; run in the project's checkout (`signoff run signoff/kv_slice.toml --only lock`), it passed. The power on the workload (190.9 mW, 132 mW of it in the macros at random stream data) lies above the plan's 80 to 100 mW and has not been analysed further.
+Closed in release 1.1: the drop operation in the specification, model, bench (a directed run, drops in the random runs, 100% line and branch coverage, mutants 93% and 90% of control, with the drop logic covered by further draws), RTL and the resynthesized netlist; release 1.0 rebuilt from its own commit and equal to the delivered checksums; the patch with its own bounds, two repair rounds in the patch mode, the frozen table and its goals; the views from the patched database; the power breakdown of release 1.0 and the drop at the macros' own power ([Power](doc/power.rst)); the origin of the write taps' repeaters and the place of the lanes' M2 and M3 wire (Bus plan, As built against the plan).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit that first carries this section, with the design, views and notes of run 11 (run commit b2516ce). `signoff run signoff/kv_slice.toml --release` on run 11's build gives SIGNOFF PASS: 28 checks passed, the record check among them, and lock, frozen, antenna, rebuilt, levels and faults not applicable. Nothing is open. The hand-off for the chip team is the GDS, the abstract, the timing models of both modes, the netlist, SPEF, the SDC of each mode and the bus plan, described in the [integration notes](doc/integration.rst); every timing figure through a macro, the drop and the power are estimates, since the register file's view is typical only.
+Releases are named by commit, since the repository carries no tags.
 
-RTL freeze is declared: the RTL is frozen as of run 7 (Specification, RTL freeze), and the bus plan as built is frozen with it. Later RTL changes need a reason from a report, a review or a failing test.
+### Release 1.1
+
+Release 1.1 is the commit that first carries this section, with the design, views and notes of run 13 (run commit 2c334ff).
+What changed from release 1.0:
+
+* Read operation 3, reserved in release 1.0, drops the owned slot (Interface of kv_slice, Operations). The RTL change adds one decode bit (`decode[43]`) and one term in the entry station's pass condition (Specification, RTL freeze).
+* The layout is release 1.0's routed database with the patch ([Release 1.1 patch](doc/release_1_1.rst)): 49 cells added (the new register, 40 gates of the copied cones and 8 repair buffers), 25 swept, none moved or resized, and 178 nets rerouted, as sign-off counts them. The abstract equals release 1.0's. The GDS differs from release 1.0's in the cell layers only around the patch, and in the routing layers also away from it (Status).
+* Chain 1 has 447 flip-flops; the other seven keep 446.
+* The power and drop figures now state what the sign-off run counts: the macro view's own power plus the specification's 2.5 mW a macro ([Power](doc/power.rst)).
+
+`signoff run signoff/kv_slice_1_1.toml --release` on run 13's build, with the committed pending list, gives SIGNOFF PASS: 29 checks passed, the record check among them, and lock, antenna, rebuilt, levels and faults not applicable. One own check is open: the layout XOR (Status). The hand-off for the chip team is the GDS, the abstract (unchanged), the timing models of both modes, the netlist, SPEF, the SDC of each mode and the bus plan, described in the [integration notes](doc/integration.rst); every timing figure through a macro, the drop and the power are estimates, since the register file's view is typical only.
+
+### Release 1.0
+
+Release 1.0 is commit 28bff7b, with the design, views and notes of run 11 (run commit b2516ce). Its record in `runs/signoff.csv` (`kv_slice`) and [run 11](runs/r11_clean_signoff.rst) stands as it was.
+`make base-1.0` rebuilds it: when `build/release-1.0` holds no final database, it exports commit 28bff7b there with `git archive` and runs that commit's own flow through its ECO stage (3 hours 50 minutes in run 13), then checks the final DEF and netlist against `eco/release-1.0.sha256`. `make patch` and `make signoff` do this first, and stop if the base differs.
+
+RTL freeze stands: the changes after it are listed with their reasons in the specification (Specification, RTL freeze).
 
 ## Tools
 
@@ -63,14 +86,16 @@ The test command is `make ci` (`.ci/run` runs it on a clean checkout).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants under `signoff`, the flow through placement, the early sign-off run and the drop estimate on the placed database, and the own checks with their self-tests |
-| `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow stage by stage; a stage is redone only when the content of its inputs changes |
-| `make views` | the hand-off views: abstract LEF, Liberty for each corner in both modes, netlist, SPEF for each corner, SDC for each mode (the GDS comes from `make eco`) |
+| `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow of the current RTL stage by stage, from scratch; a stage is redone only when the content of its inputs changes |
+| `make base-1.0` | release 1.0's final database, rebuilt from commit 28bff7b when absent and compared with the delivered SHA-256 sums |
+| `make patch` | the release 1.1 patch on release 1.0's database and the repair rounds, to the GDS and the clock and bus reports |
+| `make views` | the hand-off views from the patched database: abstract LEF, Liberty for each corner in both modes, netlist, SPEF for each corner, SDC for each mode (the GDS comes from `make patch`) |
 | `make image` | the layout picture above, from the final database |
-| `make signoff` | every stage from a clean checkout to the views, then the whole sign-off run and the own checks on the final database |
-| `make check-abstract`, `make model-compare` | the abstract's keep-out and supply pins, and the timing models against the block at each corner |
+| `make signoff` | every stage of release 1.1 from a clean checkout, then the whole sign-off run of `signoff/kv_slice_1_1.toml` and the own checks on the final database |
+| `make check-abstract`, `make check-abstract-1.0`, `make layout-xor`, `make model-compare` | the abstract's keep-out and supply pins, the abstract against release 1.0's, the GDS against release 1.0's by layer, and the timing models against the block at each corner |
 | `make bench-8`, `make synth-8` | the bench on the 8-bank build, and its synthesis for the mapped cell count |
 
-`build/` holds every generated file and is never committed. Detailed routing needs about 29 GB on 12 threads, and the whole `make signoff` takes about four hours.
+`build/` holds every generated file and is never committed. Detailed routing needs about 29 GB on 12 threads. From a clean checkout `make signoff` takes about five hours, nearly four of them in rebuilding release 1.0.
 
 ## Documents
 
@@ -80,4 +105,6 @@ The test command is `make ci` (`.ci/run` runs it on a clean checkout).
 - [Design review](doc/design_review.rst): the faults found in the plan and the test or run that covers each.
 - [Verification](doc/verification.rst): bench runs, own checks and the mutants that survive.
 - [Integration](doc/integration.rst): outline and abutment, clock, reset, scan, power, keep-out and the views, for the chip team.
+- [Release 1.1 patch](doc/release_1_1.rst): how release 1.1 is made from release 1.0's routed database.
+- [Power](doc/power.rst): release 1.0's power by class and unit, and the drop at the macros' own power.
 - [Runs](runs/runs.rst): every run that decided something, with its figures.
