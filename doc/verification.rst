@@ -80,7 +80,7 @@ On run 9's ECO database, ``make signoff`` ran all of them: bench-8, the four-sta
 On run 10's ECO database the scan shift, the floorplan check and the clock reports passed (skew 31.7, 35.7 and 39.1 ps).
 On run 11, the whole ``make signoff`` from a clean checkout, every own check passed: bench-8, the four-state reset check, the scan shift (520 bits through eight chains), the floorplan check, the clock reports (skew 31.9, 36.0 and 39.3 ps) and the abstract check.
 On the release 1.1 RTL, ``make bench-8`` passed all ten runs, the drop run included.
-On run 13, release 1.1 from a clean checkout, bench-8, the four-state reset check, the scan shift (527 bits through eight chains, chain 1 of 447), the floorplan check, the clock reports (skew 31.6, 35.3 and 39.0 ps), the abstract check, the abstract's equality with release 1.0's and the model comparison passed. The layout XOR failed on 13 routing and via layers away from the patch (Run 13), and stands in the pending list. The self-tests of the abstract comparison and of the patch's bound were run on run 12's build and failed as they must. The XOR script failed on two small test layouts with a difference outside its window, and on run 13 itself, but ``make layout-xor-selftest`` has not been run.
+On run 13, release 1.1 from a clean checkout, bench-8, the four-state reset check, the scan shift (527 bits through eight chains, chain 1 of 447), the floorplan check, the clock reports (skew 31.6, 35.3 and 39.0 ps), the abstract check, the abstract's equality with release 1.0's and the model comparison passed. The layout XOR failed on 13 routing and via layers away from the patch (Run 13), and stands in the pending list. The self-tests of the abstract comparison and of the patch's bound were run on run 12's build, and that of the XOR (``make layout-xor-selftest``) on run 13's, and each failed as it must.
 
 Clock pin slew and the port registers' offsets from the mean arrival are judged by the sign-off command's clocks check, and the SDC sets no slew limit on clock paths, so the clock reports leave them out.
 ``make drop-estimate`` gives the static drop of the placed database before routing, with 2.5 mW in each macro and the cells' power of the last sign-off run spread by area. It is an estimate and judges nothing.
