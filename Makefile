@@ -56,7 +56,9 @@ $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/place.$(PLACE_HASH)
 include flow/backend_stages.mk
 # release 1.0 base and the 1.1 patch
 include eco/patch.mk
+include eco/release_1_2.mk
 include flow/handoff.mk
+include eco/checks_1_2.mk
 
 # OWN CHECKS
 # What signoff does not measure: the 8-bank build, the four-state reset, scan shift through every chain, and
@@ -190,22 +192,24 @@ ci:
 	$(MAKE) place
 	$(MAKE) early drop-estimate
 	$(MAKE) check-floorplan check-floorplan-selftest
+	$(MAKE) check-floorplan-keepout-selftest KEEPOUT_SELFTEST_ODB=$(RESULTS)/3_place.odb
+	$(MAKE) spare-reach-selftest-placed held-nets-selftest
 	$(MAKE) reset-x reset-x-selftest
 	$(MAKE) scan-shift scan-shift-selftest
 
 # SIGN-OFF
-# Release 1.1 from a clean checkout: release 1.0 rebuilt from its own commit and compared, the
-# patch and its rounds, the views, then the sign-off command on the release 1.1 configuration
-# and the own checks, the sign-off run beside the own checks. Each runs even when another fails,
-# and the target fails if any did.
+# Release 1.2 from a clean checkout: release 1.0 rebuilt from its own commit and compared, the
+# spares, the patch and its rounds, the views, then the sign-off command on the release 1.2
+# configuration beside the own checks. Each runs even when another fails, and the target
+# fails if any did.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
-SIGNOFF_CONFIG := signoff/kv_slice_1_1.toml
+SIGNOFF_CONFIG := signoff/kv_slice_1_2.toml
 SIGNOFF_ARGS ?=
 signoff: views image
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & pid=$$!; \
 	for check in bench-8 reset-x scan-shift-final check-floorplan-final clock-check check-abstract \
-	  check-abstract-1.0 model-compare layout-xor; do \
+	  check-abstract-1.0 model-compare spare-reach held-nets layout-xor; do \
 	  $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	wait $$pid || { echo "make signoff: the sign-off run failed"; status=1; }; \

@@ -153,3 +153,48 @@ Release 1.1 change
      - minor
      - The new field ``drop`` is the most significant bit (``decode[43]``), so every other bit keeps its name.
      - the patch's own count of changed registers
+
+Release 1.2 change
+------------------
+
+Release 1.2 adds spare cells to release 1.0's routed database and makes release 1.1's change again on it, with every detailed route confined to the nets that change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 23
+     - Holding the untouched nets by wire type does not hold them. A detailed route of an ECO round rips up and reroutes neighbouring nets, as in release 1.1 (178 nets rerouted where the rounds changed 91), so the layout XOR fails far from the patch. Putting the released wires back afterwards overlaps the new ones.
+     - serious
+     - Each route runs in scratch sessions read from the DEF, with every held net made special and its shapes turned into special wires. The listed nets are routed there and their wiring is copied into the patched database. Every held net's wiring is then compared by name with release 1.0's DEF, and the stage stops on any difference.
+     - the held-net comparison in the spare and patch stages (``make held-nets``), and the layout XOR against release 1.0 (``make layout-xor``)
+   * - 24
+     - Spare sites screened on M1 and V1 screen out nothing, since signal routing starts at M2. Where the held M2 wires leave an input pin no free track, the route stops with DRT-1231 or leaves an open.
+     - serious
+     - Spare sites are chosen by pin access: every input and tie pin needs an M2 track over it that no other net's M2 wire or V1 and V2 landing takes within a via's reach. A spare without one moves, pass by pass, and is taken out if it still has none. A held net that blocks a new cell's pin in a patch round, or crosses a new cell, is released and routed again, and listed with that pin.
+     - the spare stage's access passes (``7_spares.rpt``), the released nets in the routed lists, and the routing, DRC and LVS checks of the release 1.2 configuration
+   * - 25
+     - The nets of a start cell resized in place are held. An upsize moves the cell's pin shapes while its nets keep wires that end on the old pins, so the routing check finds opens or shorts and LVS fails.
+     - serious
+     - Every net of a start cell whose master changed is routed again, unless only the Vt changed and every pin shape is the same.
+     - LVS and the routing check of the release 1.2 configuration, and the sign-off count of rerouted nets against the stage's list
+   * - 26
+     - A scratch session read from the released DEF sees an open keep-out, since the DEF is written after the routing obstructions are deleted. Once every other net is held, the keep-out is the only free M2 to M5 space in the middle band. The floorplan check counts only supply shapes there.
+     - serious
+     - The scratch session makes the M1 to M5 obstruction again from the floorplan's box. The floorplan check counts signal wires and vias on M1 to M5 inside the keep-out, and fails on one wire put there.
+     - the floorplan check on the release 1.0, 1.1 and 1.2 databases, and its self-test (``make check-floorplan-keepout-selftest``)
+   * - 27
+     - A count of spare kinds does not show that a change can be made in metal alone. Release 1.1's change needed 40 gates, a register, repair buffers and a Vt swap to close at SS, and a spare gate 20 um from its register adds wire to such a path.
+     - serious
+     - A metal-only trial makes release 1.1's change from spares alone on release 1.0 with its spares, with no new cell, resize or refill, and times it at the slow and fast corners in both modes. The README says what a metal-only change can and cannot fix.
+     - the trial's record (``make trial``, ``signoff/kv_slice_trial.toml``)
+   * - 28
+     - A goal on the added cells taken from the first run no longer bounds the patch once about 1,000 spares are in it. The scan check's rule that every scan enable is on ``scan_en`` fails on the tied spare flip-flops. Release 1.2's patch stage would overwrite the database that release 1.1's configuration reads.
+     - minor
+     - The added-cell goal is the spare count plus the patch script's own bound. The scan checks exclude the spares by name and say how many. Release 1.2 builds in its own variants (``spares``, ``v12patch``), and the layout XOR row of release 1.1 is named for it.
+     - the goals check of the release 1.2 configuration, and the floorplan check's scan items

@@ -30,6 +30,8 @@ parser.add_argument("new")
 parser.add_argument("--window", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
 parser.add_argument("--nets", nargs="*", default=[], help="reports of the rerouted nets' pin boxes")
 parser.add_argument("--net-margin", type=float, default=5.0)
+parser.add_argument("--cells", nargs="*", default=[], help="reports of added cells' boxes")
+parser.add_argument("--cell-margin", type=float, default=2.0)
 parser.add_argument("--report", required=True)
 options = parser.parse_args()
 
@@ -56,20 +58,28 @@ def box(x0, y0, x1, y1):
 
 # WINDOWS
 allowed = db.Region(box(*options.window))
-net_count = 0
-for path in options.nets:
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
-    for line in lines:
-        fields = line.split()
-        if len(fields) != 6 or fields[0] != "net":
-            fail(f"{path}: unread line '{line}'")
-        x0, y0, x1, y1 = map(float, fields[2:])
-        margin = options.net_margin
-        allowed.insert(box(x0 - margin, y0 - margin, x1 + margin, y1 + margin))
-        net_count += 1
+
+
+def allow_boxes(paths, kind, margin):
+    """Adds the boxes of a report's lines 'KIND NAME X0 Y0 X1 Y1', grown by the margin, and counts them."""
+    count = 0
+    for path in paths:
+        try:
+            lines = open(path).read().splitlines()
+        except OSError as error:
+            fail(f"cannot read {path}: {error}")
+        for line in lines:
+            fields = line.split()
+            if len(fields) != 6 or fields[0] != kind:
+                fail(f"{path}: unread line '{line}'")
+            x0, y0, x1, y1 = map(float, fields[2:])
+            allowed.insert(box(x0 - margin, y0 - margin, x1 + margin, y1 + margin))
+            count += 1
+    return count
+
+
+net_count = allow_boxes(options.nets, "net", options.net_margin)
+cell_count = allow_boxes(options.cells, "cell", options.cell_margin)
 allowed.merge()
 
 outside = 0
@@ -90,7 +100,7 @@ for (number, datatype), (old_index, new_index) in sorted(layers.items()):
     lines.append(f"{number:>5}/{datatype:<2} {old_region.count():>12} {new_region.count():>12} {count:>13} {area:>13.3f} {stray:>8}  {where}")
 
 verdict = "PASS" if outside == 0 else f"FAIL, {outside} layers differ outside the windows"
-lines.append(f"layout_xor: window {' '.join(f'{value:.3f}' for value in options.window)} um and {net_count} rerouted nets: {verdict}")
+lines.append(f"layout_xor: window {' '.join(f'{value:.3f}' for value in options.window)} um, {net_count} rerouted nets and {cell_count} added cells: {verdict}")
 with open(options.report, "w") as report:
     report.write("\n".join(lines) + "\n")
 print("\n".join(lines))

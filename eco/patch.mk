@@ -34,12 +34,12 @@ PATCH_HASH := $(call hash,eco/cone_patch.py eco/patch.tcl flow/eco.tcl flow/eco_
   constraints/kv_slice.shift.sdc,,$(SYNTH_HASH) $(BASE_1_0_HASH) $(call backend_section,ECO PATCH))
 PATCH_SETTINGS := ECO_PATCH=1 ECO_PATCH_SCRIPT=$(CURDIR)/eco/patch.tcl ECO_PATCH_EDITS=$(BUILD)/patch/edits.tcl \
   ECO_PATCH_CHAINS=$(BASE_1_0_BASE)/scan_chains.txt
-FINAL_STAMP := $(STAMPS)/patch.$(PATCH_HASH)
+PATCH_STAMP := $(STAMPS)/patch.$(PATCH_HASH)
 
 .PHONY: patch
-patch: $(FINAL_STAMP)
+patch: $(PATCH_STAMP)
 
-$(FINAL_STAMP): $(STAMPS)/synth.$(SYNTH_HASH) $(STAMPS)/base-1.0.$(BASE_1_0_HASH)
+$(PATCH_STAMP): $(STAMPS)/synth.$(SYNTH_HASH) $(STAMPS)/base-1.0.$(BASE_1_0_HASH)
 	@[ -n "$(PATCH_MAX_REGISTERS)" ] || { echo "patch: no ECO_PATCH_MAX_REGISTERS in flow/backend.mk"; exit 1; }
 	mkdir -p $(BUILD)/patch
 	python3 -B eco/cone_patch.py --old $(BASE_1_0_BASE)/1_2_yosys.v --new $(RESULTS)/1_2_yosys.v \
@@ -54,13 +54,16 @@ $(FINAL_STAMP): $(STAMPS)/synth.$(SYNTH_HASH) $(STAMPS)/base-1.0.$(BASE_1_0_HASH
 # the pins of a net that an ECO round routed again.
 PATCH_XOR_MARGIN := 20
 PATCH_REPORT := $(BUILD)/reports/asap7/kv_slice/patch1/7_patch.rpt
-layout_xor = region=$$(sed -n 's/^region \(.*\) um$$/\1/p' $(PATCH_REPORT)); \
-  [ -n "$$region" ] || { echo "layout-xor: no region in $(PATCH_REPORT)"; exit 1; }; \
+PATCH_RESULTS := $(BUILD)/results/asap7/kv_slice/patch
+# $(1) margin, $(2) report, $(3) the patch's report with its region, $(4) the new GDS,
+# $(5) the reports of routed nets and any further options
+layout_xor = region=$$(sed -n 's/^region \(.*\) um$$/\1/p' $(3)); \
+  [ -n "$$region" ] || { echo "layout-xor: no region in $(3)"; exit 1; }; \
   window=$$(echo $$region | awk -v margin=$(1) '{ print $$1 - margin, $$2 - margin, $$3 + margin, $$4 + margin }'); \
-  $${PYTHON_EXE:-python3} -B eco/layout_xor.py $(BASE_1_0_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.gds \
-    --window $$window --nets $$(ls $(BUILD)/reports/asap7/kv_slice/patch[0-9]*/7_eco_nets.rpt) --report $(2)
+  $${PYTHON_EXE:-python3} -B eco/layout_xor.py $(BASE_1_0_RESULTS)/6_final.gds $(4) \
+    --window $$window --report $(2) --nets $(5)
 
-.PHONY: check-abstract-1.0 check-abstract-1.0-selftest layout-xor layout-xor-selftest
+.PHONY: check-abstract-1.0 check-abstract-1.0-selftest layout-xor-1.1 layout-xor-selftest
 
 check-abstract-1.0:
 	cd $(VIEWS) && sha256sum --check --strict $(CURDIR)/eco/release-1.0-abstract.sha256
@@ -71,8 +74,9 @@ check-abstract-1.0-selftest:
 	! (cd $(SIM)/abstract-1.0-bad && sha256sum --check --strict $(CURDIR)/eco/release-1.0-abstract.sha256)
 	@echo "check-abstract-1.0-selftest: an abstract one row taller differs from release 1.0's, as it must"
 
-layout-xor:
-	$(call layout_xor,$(PATCH_XOR_MARGIN),$(FINAL_REPORTS)/8_layout_xor.rpt)
+layout-xor-1.1:
+	$(call layout_xor,$(PATCH_XOR_MARGIN),$(BUILD)/reports/asap7/kv_slice/patch/8_layout_xor.rpt,$(PATCH_REPORT),\
+	  $(PATCH_RESULTS)/6_final.gds,$$(ls $(BUILD)/reports/asap7/kv_slice/patch[0-9]*/7_eco_nets.rpt))
 
 layout-xor-selftest:
 	mkdir -p $(SIM)/xor-bad

@@ -34,3 +34,28 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ECO_PATCH_MAX_REGISTERS = 16
 export ECO_PATCH_MAX_ADDED = 60
 export ECO_PATCH_MAX_REMOVED = 60
+
+# SPARES
+# release 1.2's spare clusters: each kind within the reach of every register and clock
+# gate, a cluster on each tile of the pitch that holds registers of the units where control
+# changes land, and the radius that the cover search uses, which leaves room for a
+# cluster's spread inside the reach
+export SPARE_KINDS = inv buf nand nor aoi oai ao xor xnor sdfh tielo tiehi
+export SPARE_REACH_UM = 20
+export SPARE_UNITS = decoder entry exit_station
+export SPARE_UNIT_PITCH_UM = 15
+export SPARE_COVER_UM = 13
+export SPARE_MACRO_HALO_UM = 2
+export SPARE_ACCESS_PASSES = 6
+
+# CONFINED
+# routes of release 1.2 in scratch sessions: margin of an area around its nets' pins, the
+# largest area that one session takes, sessions side by side with their threads, the
+# router's iterations, and the attempts, each of which releases the held nets that a
+# session's new wires short to
+export CONFINED_MARGIN_UM = 5
+export CONFINED_AREA_UM2 = 2500
+export CONFINED_SESSIONS = 4
+export CONFINED_THREADS = 2
+export CONFINED_END_ITER = 5
+export CONFINED_ATTEMPTS = 3

@@ -11,9 +11,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # database in place of the clock and port work, and no round moves or removes a start cell
 # or touches the clock tree.
 set patch_mode [expr {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH)}]
+set confined [expr {[info exists ::env(ECO_CONFINED)] && $::env(ECO_CONFINED)}]
 set from $::env(ECO_FROM_DIR)
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PROJECT_DIR)/eco/wire_copy.tcl
 read_db $from/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
@@ -74,11 +76,47 @@ proc unchanged { inst } {
   expr {[dict exists $::eco_cells $name] && [dict get $::eco_cells $name] eq [cell_state $inst]}
 }
 
+# A start cell swapped to another Vt of the same size, with its pins drawn alike, keeps
+# its wires.
+proc vt_swap { inst } {
+  set name [$inst getName]
+  if { ![dict exists $::eco_cells $name] } {
+    return 0
+  }
+  lassign [dict get $::eco_cells $name] old_name location orient
+  set new [$inst getMaster]
+  if { $location ne [$inst getLocation] || $orient ne [$inst getOrient]
+       || [regsub {_ASAP7_75t_[A-Z]+$} $old_name ""] ne [regsub {_ASAP7_75t_[A-Z]+$} [$new getName] ""] } {
+    return 0
+  }
+  set old [[ord::get_db] findMaster $old_name]
+  if { [$old getWidth] != [$new getWidth] } {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if { $other eq "NULL" || [pin_shapes $mterm] ne [pin_shapes $other] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc pin_shapes { mterm } {
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  lsort $shapes
+}
+
 # Every net whose pins changed, or which reaches a new, resized or moved cell.
 proc changed_nets { block } {
   set changed {}
   foreach inst [$block getInsts] {
-    if { [unchanged $inst] } {
+    if { [unchanged $inst] || ($::confined && [vt_swap $inst]) } {
       continue
     }
     foreach pin [$inst getITerms] {
@@ -206,20 +244,14 @@ proc split_slow_nets { block } {
 # points. The changed nets lose their wires and are routed again, once: a route that
 # stops (DRT-1231, a pin without an access point) fails the stage.
 proc route_round { block } {
-  set locked {}
+  set movable {}
   foreach inst [$block getInsts] {
     set start [expr {$::patch_mode && [dict exists $::eco_cells [$inst getName]]}]
-    if { ([unchanged $inst] || $start) && [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if { !([unchanged $inst] || $start) } {
+      lappend movable $inst
     }
   }
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  set_placement_padding -global -left 0 -right 0
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize $block $movable
   if { $::patch_mode } {
     foreach inst [$block getInsts] {
       set name [$inst getName]
@@ -236,30 +268,30 @@ proc route_round { block } {
     }
   }
   puts "eco: [llength $changed] nets to route again"
-  set report [open $::env(REPORTS_DIR)/7_eco_nets.rpt w]
-  foreach net $changed {
-    set xs {}
-    set ys {}
-    foreach pin [$net getITerms] {
-      lassign [$pin getAvgXY] found x y
-      if { $found } {
-        lappend xs [ord::dbu_to_microns $x]
-        lappend ys [ord::dbu_to_microns $y]
+  if { $::confined } {
+    set moved {}
+    foreach inst [$block getInsts] {
+      if { ![unchanged $inst] && ![vt_swap $inst] } {
+        lappend moved [$inst getName]
       }
     }
-    foreach port [$net getBTerms] {
-      set box [$port getBBox]
-      lappend xs [ord::dbu_to_microns [$box xMin]]
-      lappend ys [ord::dbu_to_microns [$box yMin]]
+    global_route -end_incremental
+    set routed [route_confined $block [lmap net $changed { $net getName }] $moved round$::round]
+    set changed [lmap name [dict keys $routed] { $block findNet $name }]
+    set list [open $::env(REPORTS_DIR)/7_eco_routed.txt w]
+    puts $list [join [dict keys $routed] \n]
+    foreach name [dict keys $::eco_nets] {
+      if { [$block findNet $name] eq "NULL" } {
+        puts $list $name
+      }
     }
-    if { [llength $xs] > 0 } {
-      puts $report [format "net %s %.3f %.3f %.3f %.3f" [$net getName] [tcl::mathfunc::min {*}$xs] \
-        [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-    }
+    close $list
   }
-  close $report
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1 -droute_end_iter 64
+  write_net_boxes $changed $::env(REPORTS_DIR)/7_eco_nets.rpt
+  if { !$::confined } {
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1 -droute_end_iter 64
+  }
 }
 
 # ROUND

@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
-# The picture, the views and their checks come from the final variant: the patch of release 1.0.
-FINAL_VARIANT := patch
+# The picture, the views and their checks come from the final variant: release 1.2, the
+# spares and the drop patch on release 1.0.
+FINAL_VARIANT := v12patch
 FINAL := $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT)
 FINAL_RESULTS := $(BUILD)/results/asap7/kv_slice/$(FINAL_VARIANT)
 FINAL_REPORTS := $(BUILD)/reports/asap7/kv_slice/$(FINAL_VARIANT)

@@ -125,6 +125,95 @@ foreach net [$block getNets] {
 }
 judge [expr {$supply_shapes == 0}] "no supply shape on M1 to M5 in the keep-out ($supply_shapes found)"
 
+# Signal wires and vias on M1 to M5 and the cuts V1 to V4 between them.
+set low_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= 5} {
+      lappend low_layers [$layer getName]
+    }
+  } elseif {[$layer getType] eq "CUT"} {
+    set below [$layer getLowerLayer]
+    set above [$layer getUpperLayer]
+    if {$below ne "NULL" && $above ne "NULL" && [$below getRoutingLevel] >= 1 && [$above getRoutingLevel] <= 5} {
+      lappend low_layers [$layer getName]
+    }
+  }
+}
+
+proc low_overlap {layer x0 y0 x1 y1} {
+  global low_layers keepout_x0 keepout_y0 keepout_x1 keepout_y1
+  expr {$x1 > $keepout_x0 && $x0 < $keepout_x1 && $y1 > $keepout_y0 && $y0 < $keepout_y1
+        && [$layer getName] in $low_layers}
+}
+
+# A via counts once, on the first of its boxes that lies on a judged layer in the keep-out.
+proc via_layer {via x y} {
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL"
+        && [low_overlap $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]} {
+      return [$layer getName]
+    }
+  }
+  return ""
+}
+
+# The path iterator hides patch rects, so a second pass reads them from the decoder and the wire's operands.
+set wire_path [odb::dbWirePath]
+set wire_shape [odb::dbWirePathShape]
+set wire_paths [odb::dbWirePathItr]
+set decoder [odb::dbWireDecoder]
+set signal_shapes 0
+set signal_examples {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set found {}
+  $wire_paths begin $wire
+  while {[$wire_paths getNextPath $wire_path]} {
+    while {[$wire_paths getNextShape $wire_shape]} {
+      set shape [$wire_shape cget -shape]
+      if {![inside_keepout $shape]} continue
+      if {[$shape isVia]} {
+        set point [$wire_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer_name [via_layer $via [$point getX] [$point getY]]
+        if {$layer_name ne ""} {
+          lappend found "$layer_name via [$via getName]"
+        }
+      } elseif {[[$shape getTechLayer] getName] in $low_layers} {
+        lappend found [[$shape getTechLayer] getName]
+      }
+    }
+  }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode != $odb::dbWireDecoder_RECT} continue
+    lassign [$decoder getPoint] x y
+    set index [$decoder getJunctionId]
+    set x0 [expr {$x + [$wire getData $index]}]
+    set y0 [expr {$y + [$wire getData [expr {$index + 1}]]}]
+    set x1 [expr {$x + [$wire getData [expr {$index + 2}]]}]
+    set y1 [expr {$y + [$wire getData [expr {$index + 3}]]}]
+    if {[low_overlap [$decoder getLayer] $x0 $y0 $x1 $y1]} {
+      lappend found "[[$decoder getLayer] getName] rect"
+    }
+  }
+  incr signal_shapes [llength $found]
+  foreach item $found {
+    if {[llength $signal_examples] < 5} {
+      lappend signal_examples "[$net getName] $item"
+    }
+  }
+}
+set listed [expr {[llength $signal_examples] ? ", [join $signal_examples {, }]" : ""}]
+judge [expr {$signal_shapes == 0}] "no signal wire or via on M1 to M5 in the keep-out ($signal_shapes found$listed)"
+
 # MACROS
 set macros {}
 foreach inst [$block getInsts] {
@@ -240,10 +329,15 @@ judge [expr {$disorder == 0}] "stream pins in bit-major order from south to nort
 
 # SCAN CHAINS
 # Each chain runs from scan_in[i] through SI and QN of scan flip-flops to scan_out[i].
+# Spare flip-flops (spare_*) have D, SI, SE and CLK tied low and sit on no chain, so they are left out by name.
 
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     lappend scan_flops $inst
   }
 }
@@ -321,7 +415,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   judge $ended "chain $chain from scan_in\[$chain\] to scan_out\[$chain\], $length flip-flops"
   incr chained $length
 }
-judge [expr {$chained == [llength $scan_flops]}] "chains hold every scan flip-flop ($chained of [llength $scan_flops])"
+judge [expr {$chained == [llength $scan_flops]}] "chains hold every scan flip-flop ($chained of [llength $scan_flops], $spare_flops spares excluded by name)"
 
 # Repair buffers the enable, so each SE pin is traced back through buffers to its port.
 proc source_port {net} {
@@ -349,7 +443,7 @@ foreach inst $scan_flops {
     incr loose
   }
 }
-judge [expr {$loose == 0}] "every scan enable on scan_en ($loose not)"
+judge [expr {$loose == 0}] "every scan enable on scan_en ($loose not, $spare_flops spares excluded by name)"
 
 # THRESHOLD VOLTAGE MIX
 set cells 0
