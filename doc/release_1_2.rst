@@ -47,7 +47,7 @@ Further clusters are then added greedily until every register and clock gate lie
 A cluster starts stacked at its centre, and the legalizer spreads it into the nearest free sites outside the keep-out and the macros, with every start cell locked.
 
 Spare sites are chosen by pin access. Signal routing starts at M2, so an input pin is reached by a V1 on one of the M2 tracks over it. A track is taken when another net's M2 wire, or a V1 or V2 with its M2 landing, lies on it within 54 nm of the pin.
-A spare with a pin that has no free track moves, alternately east and west and a row up or down, further each pass. After six passes a spare that is still blocked is taken out and logged with its blocking nets.
+A spare with a pin that has no free track moves, alternately east and west and a row up or down, further each pass. A spare still blocked after six passes stays, and the route releases the nets that block it. Taking such spares out instead left 50 registers up to 29 um from a spare flip-flop in a trial of the stage.
 
 Every input is tied low to the cluster's TIELO, the flip-flop's D, SI, SE and CLK too, so the clock tree gets no sink and the spare flip-flops sit on no chain. Outputs are open. Spares and tie nets are named ``spare_c<cluster>_<kind><n>`` and ``spare_c<cluster>_tielo``, and are dont_touch, so that no repair removes them.
 

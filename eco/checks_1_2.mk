@@ -53,3 +53,9 @@ check-floorplan-keepout-selftest:
 	grep -q "FAIL  no signal wire or via on M1 to M5 in the keep-out (1 found, .* M2)" $(SIM)/floorplan-bad/wire.log
 	grep -qx "CHECK-FLOORPLAN FAIL 1" $(SIM)/floorplan-bad/wire.log
 	@echo "check-floorplan-keepout-selftest: one M2 signal wire in the keep-out fails the floorplan check, as it must"
+
+# Leakage of the spare cells at TT, from the database with spares.
+.PHONY: spare-leakage
+spare-leakage:
+	SPARE_ODB=$(SPARE_REACH_ODB) SPARE_REPORT=$(BUILD)/reports/asap7/kv_slice/spares/8_spare_leakage.rpt \
+	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/spare_leakage.tcl

@@ -87,20 +87,25 @@ foreach net [$block getNets] {
 }
 $block setDieArea [odb::new_Rect $area_x0 $area_y0 $area_x1 $area_y1]
 
+# The ring is left out along the die's own edges, where nothing lies beyond.
+lassign $::env(CONFINED_DIE) die_x0 die_y0 die_x1 die_y1
 set ring [ord::microns_to_dbu 1.0]
+set inner [list \
+  [expr {$area_x0 > $die_x0 ? $area_x0 + $ring : $area_x0}] [expr {$area_y0 > $die_y0 ? $area_y0 + $ring : $area_y0}] \
+  [expr {$area_x1 < $die_x1 ? $area_x1 - $ring : $area_x1}] [expr {$area_y1 < $die_y1 ? $area_y1 - $ring : $area_y1}]]
+lassign $inner inner_x0 inner_y0 inner_x1 inner_y1
 set layers {M1 M2 M3 M4 M5 M6 M7}
-obstruct $layers $area_x0 $area_y0 $area_x1 [expr {$area_y0 + $ring}]
-obstruct $layers $area_x0 [expr {$area_y1 - $ring}] $area_x1 $area_y1
-obstruct $layers $area_x0 $area_y0 [expr {$area_x0 + $ring}] $area_y1
-obstruct $layers [expr {$area_x1 - $ring}] $area_y0 $area_x1 $area_y1
+obstruct $layers $area_x0 $area_y0 $area_x1 $inner_y0
+obstruct $layers $area_x0 $inner_y1 $area_x1 $area_y1
+obstruct $layers $area_x0 $area_y0 $inner_x0 $area_y1
+obstruct $layers $inner_x1 $area_y0 $area_x1 $area_y1
 
 # KEEP-OUT
 # The released DEF carries no routing obstruction, so the floorplan's keep-out is made
 # again on M1 to M5.
-set die $::env(CONFINED_DIE)
 set half_side [ord::microns_to_dbu 10.0]
-set center_x [expr {[lindex $die 0] + round(0.4 * ([lindex $die 2] - [lindex $die 0]))}]
-set center_y [expr {([lindex $die 1] + [lindex $die 3]) / 2}]
+set center_x [expr {$die_x0 + round(0.4 * ($die_x1 - $die_x0))}]
+set center_y [expr {($die_y0 + $die_y1) / 2}]
 set keepout [list [expr {$center_x - $half_side}] [expr {$center_y - $half_side}] \
   [expr {$center_x + $half_side}] [expr {$center_y + $half_side}]]
 if { [crossing {*}$keepout] } {
@@ -139,8 +144,7 @@ set guides [open $::env(CONFINED_DUMP).guides w]
 foreach name $routed {
   puts $guides "$name\n("
   foreach layer {M2 M3 M4 M5 M6 M7} {
-    puts $guides [format "%d %d %d %d %s" [expr {$area_x0 + $ring}] [expr {$area_y0 + $ring}] \
-      [expr {$area_x1 - $ring}] [expr {$area_y1 - $ring}] $layer]
+    puts $guides [format "%d %d %d %d %s" {*}$inner $layer]
   }
   puts $guides ")"
 }

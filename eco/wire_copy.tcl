@@ -557,8 +557,10 @@ proc route_confined { block nets cells stem } {
       set released 0
       foreach {names layer box} [drc_shorts $drc] {
         foreach name $names {
-          if { ![dict exists $routed $name] } {
-            dict set routed $name "released for a short with [join [lsearch -all -inline -not -exact $names $name] {, }] on $layer at $box"
+          if { $name ni $nets } {
+            if { ![dict exists $routed $name] } {
+              dict set routed $name "released for a short with [join [lsearch -all -inline -not -exact $names $name] {, }] on $layer at $box"
+            }
             lappend nets $name
             incr released
           }
