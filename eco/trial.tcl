@@ -43,23 +43,35 @@ foreach inst [$block getInsts] {
 }
 set used {}
 
-proc take { kind near } {
+proc nearest { kind near } {
   lassign [$near getLocation] x y
   set best NULL
-  set best_distance 0
+  set best_distance inf
   foreach inst [dict get $::free $kind] {
     lassign [$inst getLocation] sx sy
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if { $best eq "NULL" || $distance < $best_distance } {
+    if { $distance < $best_distance } {
       set best $inst
       set best_distance $distance
     }
   }
+  list $best $best_distance
+}
+
+proc take { kind near } {
+  lassign [nearest $kind $near] best best_distance
   if { $best eq "NULL" } {
     error "trial: no free spare $kind"
   }
   dict set ::free $kind [lsearch -all -inline -not -exact [dict get $::free $kind] $best]
   lappend ::used $best
+  # A spare and its tie net are dont_touch against repair; the change itself must edit them.
+  $best setDoNotTouch 0
+  foreach iterm [$best getITerms] {
+    if { [$iterm getNet] ne "NULL" } {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
   log [format "%s: %s, %.1f um from %s" $kind [$best getName] [ord::dbu_to_microns $best_distance] [$near getName]]
   return $best
 }
@@ -101,14 +113,15 @@ wire $register D [output_net $enable Y]
 
 # SLOT CLEAR
 # A drop clears the slot: each of entry.out_valid and entry.out_tag[7:0] takes its old next
-# state AND NOT drop, as AO22 with one pair tied low, or NAND2 and INV where no AO22 is free.
+# state AND NOT drop, as AO22 with one pair tied low, or as NAND2 and INV where those lie
+# nearer than the nearest free AO22.
 foreach name {out_valid out_tag[0] out_tag[1] out_tag[2] out_tag[3] out_tag[4] out_tag[5] out_tag[6] out_tag[7]} {
   set target [find "entry.$name\$_SDFF_PP0_"]
   set next [net_of $target D]
-  set gate NULL
-  if { [llength [dict get $free ao]] > 0 } {
-    set candidate [take ao $target]
-    set gate $candidate
+  set ao_distance [lindex [nearest ao $target] 1]
+  set nand_distance [expr {max([lindex [nearest nand $target] 1], [lindex [nearest inv $target] 1])}]
+  if { $ao_distance <= $nand_distance } {
+    set gate [take ao $target]
     wire $gate A1 $next
     wire $gate A2 $drop_low
     wire $target D [output_net $gate Y]

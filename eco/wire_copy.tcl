@@ -358,9 +358,35 @@ proc route_sessions { block names folder stem } {
       [expr {min([$die yMax], [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] + $margin)}] \
       [list $name]]
   }
-  # Windows that overlap go to different waves, which run one after another, each from the
-  # DEF that holds the earlier waves' wires. Within a wave, windows are packed west to east
-  # into areas of at most CONFINED_AREA_UM2 that overlap no other window of the wave.
+  # Windows that overlap are merged while the merged box stays within CONFINED_AREA_UM2.
+  # Those that still overlap go to different waves, which run one after another, each from
+  # the DEF that holds the earlier waves' wires. Within a wave, windows are packed west to
+  # east into areas of at most CONFINED_AREA_UM2 that overlap no other window of the wave.
+  set limit [expr {$::env(CONFINED_AREA_UM2) * 1e6}]
+  set merging 1
+  while { $merging } {
+    set merging 0
+    set joined {}
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1 members
+      set rest {}
+      foreach other $joined {
+        lassign $other ox0 oy0 ox1 oy1 others
+        set box [list [expr {min($x0, $ox0)}] [expr {min($y0, $oy0)}] [expr {max($x1, $ox1)}] [expr {max($y1, $oy1)}]]
+        lassign $box bx0 by0 bx1 by1
+        if { $x0 < $ox1 && $x1 > $ox0 && $y0 < $oy1 && $y1 > $oy0 && double($bx1 - $bx0) * ($by1 - $by0) <= $limit } {
+          lassign $box x0 y0 x1 y1
+          set members [concat $members $others]
+          set merging 1
+        } else {
+          lappend rest $other
+        }
+      }
+      set joined [linsert $rest end [list $x0 $y0 $x1 $y1 $members]]
+    }
+    set windows $joined
+  }
+
   set waves {}
   foreach window [lsort -integer -index 0 $windows] {
     lassign $window x0 y0 x1 y1
@@ -385,7 +411,6 @@ proc route_sessions { block names folder stem } {
     }
   }
 
-  set limit [expr {$::env(CONFINED_AREA_UM2) * 1e6}]
   set failed {}
   set wave_index 0
   foreach wave $waves {
