@@ -2,7 +2,18 @@ Integration of kv_slice
 =======================
 
 ``kv_slice`` is a hard block of 277.02 x 92.34 um that the chip places 256 times on its stream rings, each slice abutting its neighbours on the west and east edges.
-These notes give what the chip team needs to place, connect, time and power it. They describe release 1.1, and the figures come from run 13 unless a row says otherwise.
+These notes give what the chip team needs to place, connect, time and power it. They describe release 1.2. The figures come from run 13 unless a row says otherwise, and release 1.2's own figures are in its run record (Runs).
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 has release 1.1's function. Its layout is release 1.0's routed database with spare cells, and release 1.1's change made again on it with every route confined to the nets that change (Release 1.2). For the chip:
+
+* The abstract is unchanged: ``kv_slice.lef`` equals release 1.0's byte for byte.
+* The outline, pins, macros, grid, the placement of every release 1.0 cell and the clock tree are as released. The GDS differs from release 1.0's only at the spare cells, around the patch near the south-west corner, and along the nets that were routed again.
+* The spares add about 1,000 cells, 114 um2 and about 1 uW of leakage at TT (Spare cells). Their inputs are tied low and their outputs are open, so they draw leakage alone and carry no timing arc.
+* Chain lengths are as in release 1.1: chain 1 has 447 flip-flops and the other seven 446. The spare flip-flops sit on no chain.
+* The netlist, the parasitics and the timing models are new, and the chip must take all of them from release 1.2.
 
 Changes from release 1.0
 ------------------------
@@ -113,12 +124,12 @@ Above M5 the block's own wires cross it: signal wires and the M7 straps on M6 an
 Views
 -----
 
-``make views`` writes every view from the final database into ``build/kv_slice/results/asap7/kv_slice/patch/views``, one OpenROAD session for each corner and mode.
+``make views`` writes every view from the final database into ``build/kv_slice/results/asap7/kv_slice/v12patch/views``, one OpenROAD session for each corner and mode.
 
 ================================================ ================================================================
 File                                             Content
 ================================================ ================================================================
-``6_final.gds`` (in ``patch``)                   layout, written by ``make patch``
+``6_final.gds`` (in ``v12patch``)                layout, written by ``make v12patch``
 ``kv_slice.lef``                                 abstract, keep-out open on M1 to M5, supply pins on M8 and M9
 ``kv_slice_{slow,typical,fast}.lib``             timing model of the functional mode (``scan_en`` at 0)
 ``kv_slice_shift_{slow,typical,fast}.lib``       timing model of scan shift (10 ns clock)
@@ -162,3 +173,12 @@ Estimates
 ---------
 
 The register file has a typical view only, which the constraints derate by 10% each way at SS and FF. Every timing figure through a macro, the timing models, the static drop and the power on the workload are therefore estimates.
+
+Spare cells
+-----------
+
+Release 1.2 carries 62 clusters of 16 spare cells for changes made in metal alone: two each of INVx2, BUFx2, NAND2x1 and NOR2x1, one each of AOI22x1, OAI22x1, AO22x1, XOR2x1, XNOR2x1 and SDFHx1, and a TIELOx1 and a TIEHIx1, all LVT.
+Each kind lies within 20 um (Manhattan) of every register and clock gate (``make spare-reach``), and clusters lie on a 15 um grid over the registers of the decoder, the entry station and the exit station.
+Spares are named ``spare_c<cluster>_<kind><n>`` and are dont_touch. Every input is tied to the cluster's TIELO (net ``spare_c<cluster>_tielo``), the flip-flop's clock too, and every output is open.
+
+.. include:: spare_inventory.rst

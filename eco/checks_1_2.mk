@@ -59,3 +59,9 @@ check-floorplan-keepout-selftest:
 spare-leakage:
 	SPARE_ODB=$(SPARE_REACH_ODB) SPARE_REPORT=$(BUILD)/reports/asap7/kv_slice/spares/8_spare_leakage.rpt \
 	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/spare_leakage.tcl
+
+# The spare inventory of the integration notes, from the spare stage's cell report.
+.PHONY: spare-inventory
+spare-inventory:
+	python3 -B scripts/spare_inventory.py $(BUILD)/reports/asap7/kv_slice/spares/7_spare_cells.rpt \
+	  --out doc/spare_inventory.rst

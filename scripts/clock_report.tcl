@@ -40,9 +40,15 @@ proc arrival { pin } {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
 }
 
+# Spare flip-flops have their clock pin tied low, so they are left out by name.
 set registers {}
 set macros {}
+set spares 0
 foreach cell [all_registers -cells] {
+  if { [string match spare_* [get_full_name $cell]] } {
+    incr spares
+    continue
+  }
   set clock_pins [get_pins -of_objects $cell -filter "is_clock"]
   if { [[[sta::sta_to_db_inst $cell] getMaster] getType] eq "BLOCK" } {
     foreach pin $clock_pins {
@@ -78,7 +84,7 @@ dict set groups macros [dict values $macros]
 # REPORT
 set report [open $::env(REPORTS_DIR)/clock_$corner.rpt w]
 foreach channel [list stdout $report] {
-  puts $channel "clock clk at the $corner corner, $parasitics parasitics, [dict size $registers] register and [dict size $macros] macro clock pins"
+  puts $channel "clock clk at the $corner corner, $parasitics parasitics, [dict size $registers] register and [dict size $macros] macro clock pins, $spares spare flip-flops left out by name"
   puts $channel [format "%-14s %6s %9s %9s %9s" group pins "min ps" "mean ps" "max ps"]
   dict for {group values} $groups {
     if { [llength $values] == 0 } {
