@@ -243,12 +243,7 @@ for {set pass 1} {$pass <= $::env(SPARE_ACCESS_PASSES) + 1} {incr pass} {
   legalize $block $moved
 }
 
-foreach inst $spares {
-  $inst setDoNotTouch 1
-}
-foreach net $tie_nets {
-  $net setDoNotTouch 1
-}
+
 
 set area 0.0
 foreach inst $spares {
@@ -273,9 +268,16 @@ foreach inst $spares {
 close $list
 
 # FILL AND SUPPLIES
+# global_connect passes over dont_touch cells, so the spares are marked after it.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+foreach inst $spares {
+  $inst setDoNotTouch 1
+}
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
 close $report
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

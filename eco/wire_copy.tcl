@@ -46,7 +46,7 @@ proc dump_wire { net } {
       } $odb::dbWireDecoder_PATH {
         lappend ops [list path [[$decoder getLayer] getName] [$decoder getWireType]]
       } $odb::dbWireDecoder_JUNCTION {
-        lappend ops [list junction [$decoder getJunctionValue] [$decoder getWireType]]
+        lappend ops [list junction [$decoder getJunctionValue] [$decoder getWireType] [[$decoder getLayer] getName]]
       } $odb::dbWireDecoder_SHORT {
         lappend ops [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
       } $odb::dbWireDecoder_VWIRE {
@@ -62,23 +62,26 @@ proc dump_wire { net } {
       } $odb::dbWireDecoder_TECH_VIA {
         lappend ops [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]]
       } $odb::dbWireDecoder_RECT {
-        # The decoder's offsets are not readable here: the shape gives the patch, and the
-        # offsets are taken from the last point.
-        set shape [$wire getShape [$decoder getJunctionId]]
-        lappend ops [list rect [expr {[$shape xMin] - $x}] [expr {[$shape yMin] - $y}] \
-          [expr {[$shape xMax] - $x}] [expr {[$shape yMax] - $y}]]
+        lappend ops [list rect {*}[patch_offsets $wire $decoder]]
       } $odb::dbWireDecoder_ITERM {
         set iterm [$decoder getITerm]
         lappend ops [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
       } $odb::dbWireDecoder_BTERM {
         lappend ops [list bterm [[$decoder getBTerm] getName]]
       } $odb::dbWireDecoder_RULE {
-        lappend ops [list rule [[$decoder getRule] getName]]
+        lappend ops [list rule [[[$decoder getRule] getNonDefaultRule] getName]]
       } default {
         error "wire_copy: opcode $op of [$net getName] not handled"
       }
   }
   return $ops
+}
+
+# The decoder's getRect takes output arguments that the Tcl binding cannot pass, so a
+# patch's offsets from its point are read from the wire's data at the opcode.
+proc patch_offsets { wire decoder } {
+  set index [$decoder getJunctionId]
+  lmap offset {0 1 2 3} { $wire getData [expr {$index + $offset}] }
 }
 
 # WIRE LOAD
@@ -154,10 +157,19 @@ proc load_wire { block net ops } {
   $encoder end
 }
 
+# A path's rule is the layer rule of its non-default rule on the path's layer.
 proc open_path { encoder tech junctions pending } {
   lassign $pending op rule
   set args [lrange $op 1 end]
-  set extra [expr {$rule eq "" ? {} : [list $rule]}]
+  set layer [lindex $args [expr {[lindex $op 0] eq "path" ? 0 : [lindex $op 0] eq "junction" ? 2 : 1}]]
+  set extra {}
+  if { $rule ne "" } {
+    set layer_rule [$rule getLayerRule [$tech findLayer $layer]]
+    if { $layer_rule eq "NULL" } {
+      error "wire_copy: rule [$rule getName] has no $layer rule"
+    }
+    set extra [list $layer_rule]
+  }
   switch -- [lindex $op 0] {
     path {
       lassign $args layer type
@@ -330,6 +342,20 @@ proc hold_net { net } {
       incr count
     }
   }
+  # The path iterator leaves out the patches, so they are read from the decoder.
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    if { $op == $odb::dbWireDecoder_RECT } {
+      lassign [$decoder getPoint] x y
+      lassign [patch_offsets $wire $decoder] x0 y0 x1 y1
+      set box [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+      if { [crossing {*}$box] } {
+        odb::dbSBox_create $swire [$decoder getLayer] {*}[clip {*}$box] NONE
+        incr count
+      }
+    }
+  }
   odb::dbWire_destroy $wire
   $net setSpecial
   return $count
@@ -344,7 +370,8 @@ proc route_sessions { block names folder stem } {
   set windows {}
   foreach name $names {
     set net [$block findNet $name]
-    set boxes [lmap iterm [$net getITerms] { $iterm getBBox }]
+    # The whole cell of each pin, since a session keeps only the cells that lie wholly inside.
+    set boxes [lmap iterm [$net getITerms] { [$iterm getInst] getBBox }]
     foreach bterm [$net getBTerms] {
       lappend boxes [$bterm getBBox]
     }
