@@ -42,13 +42,15 @@ held-nets-selftest:
 	grep -q "held_nets: FAIL, cannot parse .*cut.def: net patch_net_1 has no ';'" $(SIM)/held-bad/cut.rpt
 	@echo "held-nets-selftest: a held net with one wire moved, and a DEF cut short inside a net, fail the held-net comparison, as they must"
 
-# The database passes the floorplan check, so the wire must be the one failure. CI gives the placed one.
+# The database passes the floorplan check, so the wire must be the one failure. CI gives the placed
+# database and its own floorplan.
 KEEPOUT_SELFTEST_ODB ?= $(FINAL_RESULTS)/6_final.odb
+KEEPOUT_FLOORPLAN_ODB ?= $(BASE_1_0_BASE)/2_1_floorplan.odb
 check-floorplan-keepout-selftest:
 	mkdir -p $(SIM)/floorplan-bad
 	CHECK_ODB=$(KEEPOUT_SELFTEST_ODB) CHECK_BAD_ODB=$(SIM)/floorplan-bad/wire.odb \
 	  $(OPENROAD) tests/cases/floorplan_wire_in_keepout.tcl > $(SIM)/floorplan-bad/make_wire.log
-	! CHECK_ODB=$(SIM)/floorplan-bad/wire.odb CHECK_FLOORPLAN_ODB=$(BASE_1_0_BASE)/2_1_floorplan.odb $(FIXED_OUTLINE) \
+	! CHECK_ODB=$(SIM)/floorplan-bad/wire.odb CHECK_FLOORPLAN_ODB=$(KEEPOUT_FLOORPLAN_ODB) $(FIXED_OUTLINE) \
 	  CHECK_MAX_LAYER=M7 $(OPENROAD) scripts/check_floorplan.tcl > $(SIM)/floorplan-bad/wire.log
 	grep -q "FAIL  no signal wire or via on M1 to M5 in the keep-out (1 found, .* M2)" $(SIM)/floorplan-bad/wire.log
 	grep -qx "CHECK-FLOORPLAN FAIL 1" $(SIM)/floorplan-bad/wire.log

@@ -6,6 +6,7 @@ A 1024-bit stream word enters on the west edge and leaves on the east edge three
 It is one flat block in ASAP7 at 941 ps (1.0625 GHz), with a functional mode and a 100 MHz scan shift mode.
 
 Release 1.1 adds one operation to release 1.0: read operation 3 drops the owned slot, so that a word leaves the ring at its last reader. It is made as an ECO on release 1.0's routed database, which keeps release 1.0's outline, pins, placement, clock tree and abstract.
+Release 1.2 has release 1.1's function. Its layout is release 1.0's routed database with 62 clusters of spare cells, and release 1.1's change made again on it, with every detailed route confined to the nets that change, so that a later change can be made in metal alone as far as the spares reach.
 
 ![Routed layout, cells coloured by unit](doc/figures/kv_slice_units.png)
 
@@ -88,11 +89,16 @@ The test command is `make ci` (`.ci/run` runs it on a clean checkout).
 | `make ci` | the test command: bench, coverage and mutants under `signoff`, the flow through placement, the early sign-off run and the drop estimate on the placed database, and the own checks with their self-tests |
 | `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow of the current RTL stage by stage, from scratch; a stage is redone only when the content of its inputs changes |
 | `make base-1.0` | release 1.0's final database, rebuilt from commit 28bff7b when absent and compared with the delivered SHA-256 sums |
-| `make patch` | the release 1.1 patch on release 1.0's database and the repair rounds, to the GDS and the clock and bus reports |
-| `make views` | the hand-off views from the patched database: abstract LEF, Liberty for each corner in both modes, netlist, SPEF for each corner, SDC for each mode (the GDS comes from `make patch`) |
+| `make patch` | release 1.1: the patch on release 1.0's database and the repair rounds, to the GDS and the clock and bus reports |
+| `make spares` | release 1.2's spare clusters on release 1.0's database, tied and routed with every other net held |
+| `make v12patch` | release 1.2: release 1.1's patch on the database with spares, every round routed confined, with the held-net comparison |
+| `make trial` | the metal-only trial: release 1.1's change from spares alone on the database with spares, timed in both modes at the slow and fast corners |
+| `make views` | the hand-off views from release 1.2's database: abstract LEF, Liberty for each corner in both modes, netlist, SPEF for each corner, SDC for each mode (the GDS comes from `make v12patch`) |
 | `make image` | the layout picture above, from the final database |
-| `make signoff` | every stage of release 1.1 from a clean checkout, then the whole sign-off run of `signoff/kv_slice_1_1.toml` and the own checks on the final database |
-| `make check-abstract`, `make check-abstract-1.0`, `make layout-xor`, `make model-compare` | the abstract's keep-out and supply pins, the abstract against release 1.0's, the GDS against release 1.0's by layer, and the timing models against the block at each corner |
+| `make signoff` | every stage of release 1.2 from a clean checkout, then the whole sign-off run of `signoff/kv_slice_1_2.toml` and the own checks on the final database |
+| `make check-abstract`, `make check-abstract-1.0`, `make model-compare` | the abstract's keep-out and supply pins, the abstract against release 1.0's, and the timing models against the block at each corner |
+| `make spare-reach`, `make held-nets`, `make layout-xor`, `make layout-xor-1.1` | each spare kind's distance from every register and clock gate, the held nets' wiring against release 1.0's DEF, and the GDS of release 1.2 or 1.1 against release 1.0's by layer |
+| `make spare-leakage`, `make spare-inventory` | the spares' leakage at TT, and the inventory table of the integration notes |
 | `make bench-8`, `make synth-8` | the bench on the 8-bank build, and its synthesis for the mapped cell count |
 
 `build/` holds every generated file and is never committed. Detailed routing needs about 29 GB on 12 threads. From a clean checkout `make signoff` takes about five hours, nearly four of them in rebuilding release 1.0.
@@ -106,5 +112,6 @@ The test command is `make ci` (`.ci/run` runs it on a clean checkout).
 - [Verification](doc/verification.rst): bench runs, own checks and the mutants that survive.
 - [Integration](doc/integration.rst): outline and abutment, clock, reset, scan, power, keep-out and the views, for the chip team.
 - [Release 1.1 patch](doc/release_1_1.rst): how release 1.1 is made from release 1.0's routed database.
+- [Release 1.2](doc/release_1_2.rst): the spare cells and the routes confined to the nets that change.
 - [Power](doc/power.rst): release 1.0's power by class and unit, and the drop at the macros' own power.
 - [Runs](runs/runs.rst): every run that decided something, with its figures.
