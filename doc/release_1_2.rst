@@ -77,3 +77,14 @@ The project's own checks add:
 * ``make held-nets``: every held net's wiring against release 1.0's DEF.
 * ``make layout-xor``: the GDS against release 1.0's, layer by layer, outside the patch's region, the spare cells and the pin boxes of every routed net.
 * The floorplan check counts signal wires and vias on M1 to M5 inside the keep-out, and its scan items leave out the spares by name.
+
+Metal-only trial
+----------------
+
+``make trial`` (``eco/trial.tcl``) makes release 1.1's change from spares alone on the database with spares, with no new cell, no resize and no refill, and routes only the nets whose pins change. It is a record, not a release.
+The drop changes two things, and both map onto the spare kinds:
+
+* ``decode[43]`` takes a spare flip-flop on the ungated leaf of ``decode[42]``, ahead of it in chain 1. Its next state is ``read_op == 3`` outside reset: a NOR2 of the two ``read_op`` registers' QN outputs, and an AO22 with the reset register's QN, its other pair left tied low.
+* A drop clears the owned slot, so each of ``entry.out_valid`` and ``entry.out_tag[7:0]`` takes its old next state AND NOT drop. The spare flip-flop's QN is NOT drop, so each register gets an AO22 with one pair tied low, or a NAND2 and an INV where those lie nearer.
+
+The trial is timed at the slow and fast corners in both modes by the ECO stage's checks, and ``make trial-signoff`` runs the frozen and timing checks of ``signoff/kv_slice_trial.toml``, whose ``[frozen]`` table keeps ``base_layers``.

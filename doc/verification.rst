@@ -68,9 +68,18 @@ These cover what the sign-off command does not measure. Each is run by ``make`` 
    * - ``make check-abstract-1.0``
      - the abstract of release 1.1 equals release 1.0's, by the SHA-256 sum of run 11's
      - the abstract with its height grown by one row
-   * - ``make layout-xor``
-     - KLayout XOR of the final GDS against release 1.0's, layer by layer: no difference outside 20 um of the patch's cells or 5 um of the pins of a net that an ECO round routed again
+   * - ``make layout-xor``, ``make layout-xor-1.1``
+     - KLayout XOR of the GDS of release 1.2 or 1.1 against release 1.0's, layer by layer: no difference outside 20 um of the patch's cells, 2 um of a spare cell, or 5 um of the pins of a net that a stage routed again
      - a window of 1 um at the die's corner and no rerouted nets
+   * - ``make held-nets``
+     - every net of release 1.0's DEF that no stage listed as routed or removed has the same wiring, word for word, in the final DEF; an added or removed net must be listed
+     - two small DEFs with one held wire moved, and a DEF cut short inside a net
+   * - ``make spare-reach``
+     - the Manhattan distance from every register and clock gate to the nearest spare of each of the twelve kinds, at most 20 um; a kind with no spare fails
+     - the database with the cluster removed whose loss leaves a register farthest, and a database without spares
+   * - ``make check-floorplan`` (keep-out wires)
+     - no signal wire, via or patch on M1 to M5 inside the keep-out; the scan items leave out the spare flip-flops by name and say how many
+     - the database with one M2 segment across the keep-out (``make check-floorplan-keepout-selftest``)
    * - ``make patch-selftest``
      - the patch's bound on registers whose next state changes (16), applied to release 1.0's and the new synthesized netlists
      - a bound of 5
@@ -81,6 +90,8 @@ On run 10's ECO database the scan shift, the floorplan check and the clock repor
 On run 11, the whole ``make signoff`` from a clean checkout, every own check passed: bench-8, the four-state reset check, the scan shift (520 bits through eight chains), the floorplan check, the clock reports (skew 31.9, 36.0 and 39.3 ps) and the abstract check.
 On the release 1.1 RTL, ``make bench-8`` passed all ten runs, the drop run included.
 On run 13, release 1.1 from a clean checkout, bench-8, the four-state reset check, the scan shift (527 bits through eight chains, chain 1 of 447), the floorplan check, the clock reports (skew 31.6, 35.3 and 39.0 ps), the abstract check, the abstract's equality with release 1.0's and the model comparison passed. The layout XOR failed on 13 routing and via layers away from the patch (Run 13), and stands in the pending list. The self-tests of the abstract comparison and of the patch's bound were run on run 12's build, and that of the XOR (``make layout-xor-selftest``) on run 13's, and each failed as it must.
+
+The self-tests of the keep-out wire count, the spare reach (on test clusters added to the placed database) and the held-net comparison run in CI, and each failed as it must on a clean checkout of this release's code. On run 14's development build the spare reach failed on its database (50 registers up to 29.2 um from a spare flip-flop, after three were taken out), the held-net comparison passed on the spare and patch stages, the clock reports passed once they left out the spare flip-flops, and the scan shift (527 bits through eight chains) and the floorplan check passed.
 
 Clock pin slew and the port registers' offsets from the mean arrival are judged by the sign-off command's clocks check, and the SDC sets no slew limit on clock paths, so the clock reports leave them out.
 ``make drop-estimate`` gives the static drop of the placed database before routing, with 2.5 mW in each macro and the cells' power of the last sign-off run spread by area. It is an estimate and judges nothing.

@@ -46,19 +46,28 @@ Every figure below comes from run 13, one `make signoff SIGNOFF_ARGS="--record -
 
 ## Status
 
-Release 1.1 is **signed off** by the sign-off command: run 13 gives SIGNOFF PASS at `kv_slice-1.1`, with 28 checks passed (`frozen`, `equiv`, `rtl` and `goals` among them) and lock, antenna, rebuilt, levels, faults and record not applicable. Its own checks passed on the final database but one: bench-8 (all ten runs), the four-state reset check, scan shift through all eight chains at their new lengths, the floorplan and scan targets, the clock reports, the abstract check and the abstract's equality with release 1.0's, and the model comparison.
+Release 1.1 is **signed off** by the sign-off command: run 13 gives SIGNOFF PASS at `kv_slice-1.1`, with 28 checks passed (`frozen`, `equiv`, `rtl` and `goals` among them) and lock, antenna, rebuilt, levels, faults and record not applicable. Its own checks passed on the final database but one: the layout XOR against release 1.0 (`make layout-xor-1.1`), whose routing layers differ away from the patch because the patch's detailed routes visited the whole die (178 nets rerouted, 91 changed). It stands in `signoff/pending` under `layout-xor-1.1`. The lock check is not applicable in a clone; run in the project's checkout (`signoff run signoff/kv_slice_1_1.toml --only lock`), it passes.
 
-Open: the layout XOR against release 1.0 (`make layout-xor`) fails. The cell layers differ only around the patch (x 1.2 to 79.2 um, y 1.1 to 15.9 um), but M1 to M7 and their vias also differ away from it, out to x 269 um, because the patch's detailed routes visit the whole die and reroute nets that the patch did not touch (178 nets rerouted, 91 changed by the rounds). It stands in `signoff/pending` with its figures. The lock check is not applicable in a clone; run in the project's checkout (`signoff run signoff/kv_slice_1_1.toml --only lock`), it passes.
-
-Closed in release 1.1: the drop operation in the specification, model, bench (a directed run, drops in the random runs, 100% line and branch coverage, mutants 93% and 90% of control, with the drop logic covered by further draws), RTL and the resynthesized netlist; release 1.0 rebuilt from its own commit and equal to the delivered checksums; the patch with its own bounds, two repair rounds in the patch mode, the frozen table and its goals; the views from the patched database; the power breakdown of release 1.0 and the drop at the macros' own power ([Power](doc/power.rst)); the origin of the write taps' repeaters and the place of the lanes' M2 and M3 wire (Bus plan, As built against the plan).
+Release 1.2 is **not signed off** at this commit. Its stages (spares, confined routes, the patch, the trial), configuration and own checks are in place, and one pass on the development build (run 14) met timing (+7.9 ps setup at SS, +5.2 ps hold at FF), passed frozen, equiv, rtl and goals, kept 71,253 held nets equal to release 1.0's by name, and counted 185 nets rerouted, equal to the stage's list. Its sign-off run failed routing, LVS, DRC, grid, drop and parasitics, from four faults of the wire copy and the spare stage that are fixed in commit 45aa010 ([run 14](runs/r14_release_1_2_trial.rst)). A whole run from a clean checkout with the fixes has not finished at this commit, so the release 1.2 figures, the layout XOR against release 1.0 and the metal-only trial's result are open; the item stands in `signoff/pending` under `release-1.2`.
 
 ## Releases
 
 Releases are named by commit, since the repository carries no tags.
 
+### Release 1.2 (in progress)
+
+Release 1.2 carries release 1.1's function and RTL unchanged; RTL freeze is untouched. What changes from release 1.1 ([Release 1.2](doc/release_1_2.rst)):
+
+* 62 clusters of 16 spare cells (INV, BUF, NAND2, NOR2, AOI22, OAI22, AO22, XOR2, XNOR2, the design's scan flip-flop, and tie cells), placed in free sites by pin access on release 1.0's routed database, tied low and dont_touch.
+* Every detailed route after release 1.0 routes only the nets that change, in scratch sessions where every other net is held as special wires, and each stage compares every held net's wiring with release 1.0's DEF by name.
+* Release 1.1's drop patch is made again on the database with spares, in its own variant (`v12patch`), so `signoff/kv_slice_1_1.toml` still reads release 1.1's database (`patch`).
+* The sign-off configuration is `signoff/kv_slice_1_2.toml` (`kv_slice-1.2`), with the spares, the patch's clock sink and its swept gates excepted from the frozen table, and a goal on added cells of the spare count plus the patch script's bound.
+
+A metal-only change on release 1.2 can rewire logic that maps onto the spare kinds within 20 um of the registers it touches: a gated next state, a new register with a small cone, an inversion or a 2:1 select. It cannot add a clock gate, a macro port, a pin or a buffer tree, resize a cell, or repair a path whose slack the extra spare wire uses up (release 1.2's worst setup slack at SS is +7.9 ps in run 14); those need new cells and every mask.
+
 ### Release 1.1
 
-Release 1.1 is the commit that first carries this section, with the design, views and notes of run 13 (run commit 2c334ff).
+Release 1.1 is commit 0805fea, with the design, views and notes of run 13 (run commit 2c334ff). `make patch` builds its database from release 1.0's (variant `patch`), and `signoff/kv_slice_1_1.toml` reads it; its record in `runs/signoff.csv` (`kv_slice-1.1`) stands as it was. To rebuild it exactly as released, check out 2c334ff and run `make signoff`.
 What changed from release 1.0:
 
 * Read operation 3, reserved in release 1.0, drops the owned slot (Interface of kv_slice, Operations). The RTL change adds one decode bit (`decode[43]`) and one term in the entry station's pass condition (Specification, RTL freeze).
