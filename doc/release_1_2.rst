@@ -62,7 +62,7 @@ Every route after release 1.0 (the spares' tie nets, and each round of the patch
 * Every held net is made special, with its shapes turned into special wires, and only the listed nets are routed, by global and detailed routing.
 * The wiring of the routed nets is copied into the patched database, opcode for opcode.
 
-Each net's window is the box of its pins grown by 5 um. Windows that overlap go to different waves, which run one after another, each from a DEF that holds the earlier waves' wires. Within a wave, windows are packed west to east into areas of up to 2,500 um2 that overlap no other window of the wave, one session each, four side by side on two threads each.
+Each net's window is the box of its pins grown by 5 um. Windows that overlap go to different waves, which run one after another, each from a DEF that holds the earlier waves' wires. Within a wave, windows are packed west to east into areas of up to 2,500 um2 that overlap no other window of the wave, one session each, six side by side on two threads each.
 A net is listed when a patch or repair creates or reconnects it, when it belongs to a start cell whose master changed (unless only the Vt changed and the pin shapes are the same), or when it is a spare's tie net.
 A held net is released, routed again and listed with its reason, when its M2 wires or V1 and V2 landings leave a new cell's pin no free track, when its M1 wiring crosses a new cell, or when a session's new wires short to it.
 Each stage then compares every held net's wiring with release 1.0's DEF by name (``eco/held_nets.py``), and stops on any difference.

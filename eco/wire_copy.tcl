@@ -609,6 +609,10 @@ proc route_confined { block nets cells stem } {
       set released 0
       foreach {names layer box} [drc_shorts $drc] {
         foreach name $names {
+          set net [$block findNet $name]
+          if { $net eq "NULL" || [$net isSpecial] } {
+            continue
+          }
           if { $name ni $nets } {
             if { ![dict exists $routed $name] } {
               dict set routed $name "released for a short with [join [lsearch -all -inline -not -exact $names $name] {, }] on $layer at $box"
@@ -619,7 +623,7 @@ proc route_confined { block nets cells stem } {
         }
       }
       if { $released == 0 } {
-        error "confined route: a session of $stem failed with no held net to release, see $drc"
+        puts "confined route: a session of $stem left markers with no held signal net to release, and its nets are routed again in the next attempt ($drc)"
       }
       foreach name $nets {
         unroute $block $name

@@ -55,7 +55,7 @@ export SPARE_ACCESS_PASSES = 6
 # session's new wires short to
 export CONFINED_MARGIN_UM = 5
 export CONFINED_AREA_UM2 = 2500
-export CONFINED_SESSIONS = 4
+export CONFINED_SESSIONS = 6
 export CONFINED_THREADS = 2
-export CONFINED_END_ITER = 5
+export CONFINED_END_ITER = 4
 export CONFINED_ATTEMPTS = 4
