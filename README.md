@@ -48,7 +48,8 @@ Every figure below comes from run 13, one `make signoff SIGNOFF_ARGS="--record -
 
 Release 1.1 is **signed off** by the sign-off command: run 13 gives SIGNOFF PASS at `kv_slice-1.1`, with 28 checks passed (`frozen`, `equiv`, `rtl` and `goals` among them) and lock, antenna, rebuilt, levels, faults and record not applicable. Its own checks passed on the final database but one: the layout XOR against release 1.0 (`make layout-xor-1.1`), whose routing layers differ away from the patch because the patch's detailed routes visited the whole die (178 nets rerouted, 91 changed). It stands in `signoff/pending` under `layout-xor-1.1`. The lock check is not applicable in a clone; run in the project's checkout (`signoff run signoff/kv_slice_1_1.toml --only lock`), it passes.
 
-Release 1.2 is **not signed off** at this commit. Its stages (spares, confined routes, the patch, the trial), configuration and own checks are in place, and one pass on the development build (run 14) met timing (+7.9 ps setup at SS, +5.2 ps hold at FF), passed frozen, equiv, rtl and goals, kept 71,253 held nets equal to release 1.0's by name, and counted 185 nets rerouted, equal to the stage's list. Its sign-off run failed routing, LVS, DRC, grid, drop and parasitics, from four faults of the wire copy and the spare stage that are fixed in commit 45aa010 ([run 14](runs/r14_release_1_2_trial.rst)). A whole run from a clean checkout with the fixes has not finished at this commit, so the release 1.2 figures, the layout XOR against release 1.0 and the metal-only trial's result are open; the item stands in `signoff/pending` under `release-1.2`.
+Release 1.2 is **not signed off** at this commit. Its stages (spares, confined routes, the patch, the trial), configuration and own checks are in place, and one pass on the development build (run 14) met timing (+7.9 ps setup at SS, +5.2 ps hold at FF), passed frozen, equiv, rtl and goals, kept 71,253 held nets equal to release 1.0's by name, and counted 185 nets rerouted, equal to the stage's list. Its sign-off run failed routing, LVS, DRC, grid, drop and parasitics, from four faults of the wire copy and the spare stage that are fixed in commit 45aa010 ([run 14](runs/r14_release_1_2_trial.rst)).
+Run 15, from a clean checkout, rebuilt release 1.0 and matched its checksums, but its spare stage failed at commit 92a608e: after four attempts one session kept a spacing marker between the tie net of a blocked spare flip-flop (`spare_c46_sdfh1`) and `VSS` ([run 15](runs/r15_release_1_2_clean.rst)). So the release 1.2 figures, its sign-off run, the layout XOR against release 1.0 and the metal-only trial's result are open, and the item stands in `signoff/pending` under `release-1.2`.
 
 ## Releases
 
