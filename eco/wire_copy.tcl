@@ -362,9 +362,10 @@ proc hold_net { net } {
 }
 
 # SESSIONS
-# Each net's window is the box of its pins grown by CONFINED_MARGIN_UM. Returns the nets and
-# DRC report of each session that did not end clean.
-proc route_sessions { block names folder stem } {
+# Each net's window is the box of its pins grown by CONFINED_MARGIN_UM. The router runs
+# up to the given number of iterations. Returns the nets and DRC report of each session
+# that did not end clean.
+proc route_sessions { block names folder stem iterations } {
   set margin [ord::microns_to_dbu $::env(CONFINED_MARGIN_UM)]
   set die [$block getDieArea]
   set windows {}
@@ -469,7 +470,7 @@ proc route_sessions { block names folder stem } {
     if { $current ne "" } {
       lappend areas $current
     }
-    lappend failed {*}[route_areas $block $areas $folder ${stem}_$wave_index]
+    lappend failed {*}[route_areas $block $areas $folder ${stem}_$wave_index $iterations]
   }
   return $failed
 }
@@ -477,7 +478,7 @@ proc route_sessions { block names folder stem } {
 # One scratch session an area, CONFINED_SESSIONS at a time, from one DEF. The wires of the
 # sessions that end clean are copied in. Returns the nets and DRC report of each session
 # that did not.
-proc route_areas { block areas folder stem } {
+proc route_areas { block areas folder stem iterations } {
   set die [$block getDieArea]
   write_def $folder/$stem.def
   set ::env(CONFINED_DEF) $folder/$stem.def
@@ -491,8 +492,8 @@ proc route_areas { block areas folder stem } {
     puts $list [join $members \n]
     close $list
     set script [open $folder/${stem}_$index.sh w]
-    puts $script [format "CONFINED_AREA='%d %d %d %d' CONFINED_NETS=%s CONFINED_DRC=%s CONFINED_DUMP=%s \\\n  %s -exit -no_init -no_splash -threads %d %s > %s 2>&1\necho \$? > %s" \
-      $x0 $y0 $x1 $y1 $folder/${stem}_$index.nets $::env(REPORTS_DIR)/7_${stem}_${index}_drc.rpt \
+    puts $script [format "CONFINED_AREA='%d %d %d %d' CONFINED_END_ITER=%d CONFINED_NETS=%s CONFINED_DRC=%s CONFINED_DUMP=%s \\\n  %s -exit -no_init -no_splash -threads %d %s > %s 2>&1\necho \$? > %s" \
+      $x0 $y0 $x1 $y1 $iterations $folder/${stem}_$index.nets $::env(REPORTS_DIR)/7_${stem}_${index}_drc.rpt \
       $folder/${stem}_$index.wires $::env(OPENROAD_EXE) $::env(CONFINED_THREADS) \
       $::env(PROJECT_DIR)/eco/confined_route.tcl $::env(LOG_DIR)/7_${stem}_$index.log $folder/${stem}_$index.status]
     close $script
@@ -603,7 +604,11 @@ proc route_confined { block nets cells stem } {
     if { $attempt > $::env(CONFINED_ATTEMPTS) } {
       error "confined route: $stem still has shorts after $::env(CONFINED_ATTEMPTS) attempts"
     }
-    set failed [route_sessions $block $pending $folder ${stem}_$attempt]
+    # The first attempt stops the router early; a later one, whose sessions are few, gives
+    # it the iterations that clear a marker which only rerouting the session's own nets
+    # can clear (such as one against a supply net's via stack).
+    set iterations [expr {$attempt == 1 ? $::env(CONFINED_END_ITER) : $::env(CONFINED_RETRY_END_ITER)}]
+    set failed [route_sessions $block $pending $folder ${stem}_$attempt $iterations]
     set pending {}
     foreach {nets drc} $failed {
       set released 0
@@ -623,7 +628,10 @@ proc route_confined { block nets cells stem } {
         }
       }
       if { $released == 0 } {
-        puts "confined route: a session of $stem left markers with no held signal net to release, and its nets are routed again in the next attempt ($drc)"
+        if { $attempt > 1 } {
+          error "confined route: a session of $stem left markers after $iterations iterations with no held signal net to release, and the same input would route the same way again ($drc)"
+        }
+        puts "confined route: a session of $stem left markers with no held signal net to release, and its nets are routed again with $::env(CONFINED_RETRY_END_ITER) iterations ($drc)"
       }
       foreach name $nets {
         unroute $block $name

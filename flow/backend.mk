@@ -51,11 +51,12 @@ export SPARE_ACCESS_PASSES = 6
 # CONFINED
 # routes of release 1.2 in scratch sessions: margin of an area around its nets' pins, the
 # largest area that one session takes, sessions side by side with their threads, the
-# router's iterations, and the attempts, each of which releases the held nets that a
-# session's new wires short to
+# router's iterations in the first attempt and in later ones, and the attempts, each of
+# which releases the held nets that a session's new wires short to
 export CONFINED_MARGIN_UM = 5
 export CONFINED_AREA_UM2 = 2500
 export CONFINED_SESSIONS = 6
 export CONFINED_THREADS = 2
 export CONFINED_END_ITER = 4
+export CONFINED_RETRY_END_ITER = 12
 export CONFINED_ATTEMPTS = 4

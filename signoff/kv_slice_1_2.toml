@@ -36,3 +36,28 @@ except = [
 [[goal]]
 figure = "cells_added"
 max = 1052
+
+# Cells removed: the 25 swept gates listed under [frozen] and no other.
+[[goal]]
+figure = "cells_removed"
+max = 25
+
+# Cells moved: none. Spares take free sites, and the patch's cells are legalized with
+# every start cell locked.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Cells resized: none in run 14. The repair rounds may resize cells, so the bound of 10
+# leaves room for one round's repair and still shows a change that is not confined.
+[[goal]]
+figure = "cells_resized"
+max = 10
+
+# Nets rerouted: 185 in run 14 (the patch's nets and the held nets that the spare stage
+# and the rounds released). The spare stage now also releases the held signal nets within
+# CONFINED_NEAR_UM of a marker against a supply net, some ten a session that needs it, so
+# the bound is 240.
+[[goal]]
+figure = "nets_rerouted"
+max = 240
