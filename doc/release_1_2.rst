@@ -65,6 +65,7 @@ Every route after release 1.0 (the spares' tie nets, and each round of the patch
 Each net's window is the box of its pins grown by 5 um. Windows that overlap go to different waves, which run one after another, each from a DEF that holds the earlier waves' wires. Within a wave, windows are packed west to east into areas of up to 2,500 um2 that overlap no other window of the wave, one session each, six side by side on two threads each.
 A net is listed when a patch or repair creates or reconnects it, when it belongs to a start cell whose master changed (unless only the Vt changed and the pin shapes are the same), or when it is a spare's tie net.
 A held net is released, routed again and listed with its reason, when its M2 wires or V1 and V2 landings leave a new cell's pin no free track, when its M1 wiring crosses a new cell, or when a session's new wires short to it.
+A session that is not clean is routed again in the next attempt, up to four, with the nets that its markers name. The first attempt stops the router after four iterations; later attempts give it up to twelve, since a marker against a supply net (such as a tie net's wire beside a VIA23 to VIA45 stack) names no net to release and is cleared only by rerouting the session's own nets (run 15's failing session was clean at the fifth iteration). A session of a later attempt that still leaves markers and names no held signal net stops the stage, since the same input routes the same way again.
 Each stage then compares every held net's wiring with release 1.0's DEF by name (``eco/held_nets.py``), and stops on any difference.
 
 Checks

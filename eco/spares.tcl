@@ -190,7 +190,21 @@ foreach center $centers {
       }
     }
   }
-  set x [expr {$cx - 20 * $site_width}]
+  # The row is centred on the cluster's centre with the flip-flop, the one kind that
+  # reaches furthest, in its middle.
+  set flop ""
+  foreach inst $cells {
+    if { [string match *_sdfh1 [$inst getName]] } {
+      set flop $inst
+    }
+  }
+  set cells [lsearch -all -inline -not -exact $cells $flop]
+  set cells [linsert $cells [expr {[llength $cells] / 2}] $flop]
+  set width 0
+  foreach inst $cells {
+    incr width [expr {[[$inst getMaster] getWidth] + $site_width}]
+  }
+  set x [expr {$cx - $width / 2}]
   foreach inst $cells {
     $inst setLocation [expr {$x - $x % $site_width}] $cy
     $inst setPlacementStatus PLACED
@@ -202,11 +216,22 @@ foreach center $centers {
 legalize $block $spares
 
 # PIN ACCESS
-# A spare whose pins the held wires leave without a free M2 track moves to other sites,
-# alternately east and west and a row up or down, further each pass. Taking out one still
-# blocked after the last pass left registers 29 um from a spare flip-flop, so it stays,
-# and the route releases the nets that block it.
+# A spare whose pins the held wires leave without a free M2 track tries other sites around
+# where the legalizer first put it, one candidate a pass: a row up or down (each row has
+# M2 tracks of its own), and 30, 60 or 90 sites east or west, never beyond 4.9 um. Passes
+# that went further each time left a spare flip-flop 14 um from its cluster's centre and
+# 37 registers beyond 20 um of one (run 16); candidates within one or three rows only
+# left 56 pins blocked. A spare still blocked after the last pass stays, since taking it
+# out left registers 29 um from a spare flip-flop (run 14), and the route releases the
+# nets that block it.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set offsets {{0 1} {0 -1} {30 1} {-30 -1} {30 0} {-30 0} {0 2} {0 -2}
+  {60 1} {-60 -1} {60 0} {-60 0} {90 1} {-90 -1} {30 -1} {-30 1}}
+set origin {}
+foreach inst $spares {
+  dict set origin [$inst getName] [$inst getLocation]
+}
+set tries {}
 for {set pass 1} {$pass <= $::env(SPARE_ACCESS_PASSES) + 1} {incr pass} {
   set pins {}
   foreach inst $spares {
@@ -234,11 +259,13 @@ for {set pass 1} {$pass <= $::env(SPARE_ACCESS_PASSES) + 1} {incr pass} {
     break
   }
   log "access pass $pass: [dict size $blocked] pins or cells blocked, [llength $moved] spares moved"
-  set side 1
   foreach inst $moved {
-    lassign [$inst getLocation] x y
-    set side [expr {-$side}]
-    $inst setLocation [expr {$x + $side * $pass * 30 * $site_width}] [expr {$y + $side * $row_height}]
+    set name [$inst getName]
+    set try [expr {[dict exists $tries $name] ? [dict get $tries $name] : 0}]
+    dict set tries $name [expr {$try + 1}]
+    lassign [lindex $offsets [expr {$try % [llength $offsets]}]] sites rows
+    lassign [dict get $origin $name] x y
+    $inst setLocation [expr {$x + $sites * $site_width}] [expr {$y + $rows * $row_height}]
   }
   legalize $block $moved
 }

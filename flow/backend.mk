@@ -38,15 +38,16 @@ export ECO_PATCH_MAX_REMOVED = 60
 # SPARES
 # release 1.2's spare clusters: each kind within the reach of every register and clock
 # gate, a cluster on each tile of the pitch that holds registers of the units where control
-# changes land, and the radius that the cover search uses, which leaves room for a
-# cluster's spread inside the reach
+# changes land, the radius that the cover search uses, which leaves room for a cluster's
+# spread inside the reach, the halo that spares keep from macros, and the pin-access
+# passes, one candidate site each
 export SPARE_KINDS = inv buf nand nor aoi oai ao xor xnor sdfh tielo tiehi
 export SPARE_REACH_UM = 20
 export SPARE_UNITS = decoder entry exit_station
 export SPARE_UNIT_PITCH_UM = 15
 export SPARE_COVER_UM = 13
 export SPARE_MACRO_HALO_UM = 2
-export SPARE_ACCESS_PASSES = 6
+export SPARE_ACCESS_PASSES = 16
 
 # CONFINED
 # routes of release 1.2 in scratch sessions: margin of an area around its nets' pins, the
