@@ -177,8 +177,9 @@ The register file has a typical view only, which the constraints derate by 10% e
 Spare cells
 -----------
 
-Release 1.2 carries 62 clusters of 16 spare cells for changes made in metal alone: two each of INVx2, BUFx2, NAND2x1 and NOR2x1, one each of AOI22x1, OAI22x1, AO22x1, XOR2x1, XNOR2x1 and SDFHx1, and a TIELOx1 and a TIEHIx1, all LVT.
+Release 1.2 carries 62 clusters of 16 spare cells for changes made in metal alone: two each of INVx2, BUFx2, NAND2x1 and NOR2x1, one each of AOI22x1, OAI22x1, AO22x1, XOR2xp5, XNOR2xp5 and SDFHx1, and a TIELOx1 and a TIEHIx1, all LVT.
 Each kind lies within 20 um (Manhattan) of every register and clock gate (``make spare-reach``), and clusters lie on a 15 um grid over the registers of the decoder, the entry station and the exit station.
 Spares are named ``spare_c<cluster>_<kind><n>`` and are dont_touch. Every input is tied to the cluster's TIELO (net ``spare_c<cluster>_tielo``), the flip-flop's clock too, and every output is open.
+Release 1.2 is not yet signed off. The inventory below is run 16's (commit 300d296), whose spares had XOR2x1 and XNOR2x1 and whose spare flip-flops missed the 20 um reach; ``make spare-inventory`` writes it again from the next spare stage.
 
 .. include:: spare_inventory.rst

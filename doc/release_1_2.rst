@@ -33,7 +33,7 @@ Spare cells
      - AOI22x1, OAI22x1, AO22x1 (a 2:1 select)
      - 1 each
    * - xor, xnor
-     - XOR2x1, XNOR2x1
+     - XOR2xp5, XNOR2xp5 (pins on M1 only)
      - 1 each
    * - sdfh
      - SDFHx1, the design's register
@@ -47,7 +47,9 @@ Further clusters are then added greedily until every register and clock gate lie
 A cluster starts stacked at its centre, and the legalizer spreads it into the nearest free sites outside the keep-out and the macros, with every start cell locked.
 
 Spare sites are chosen by pin access. Signal routing starts at M2, so an input pin is reached by a V1 on one of the M2 tracks over it. A track is taken when another net's M2 wire, or a V1 or V2 with its M2 landing, lies on it within 54 nm of the pin.
-A spare with a pin that has no free track moves, alternately east and west and a row up or down, further each pass. A spare still blocked after six passes stays, and the route releases the nets that block it. Taking such spares out instead left 50 registers up to 29 um from a spare flip-flop in a trial of the stage.
+XOR2x1, XNOR2x1 and SDFHx1 also have pin or obstruction shapes on M2, which another net's M2 wire over them shorts whatever track is free (run 16); a cell is blocked when another net's M2 shape lies within the M2 spacing (18 nm) of one. The spare XOR and XNOR are therefore XOR2xp5 and XNOR2xp5, with pins on M1 only.
+Each cluster starts as a row centred on its centre, with the flip-flop in the middle. A blocked spare tries one candidate site a pass around its first legal place, nearer first: up to four rows up or down, and 30 or 60 sites east or west, never beyond 3.8 um. Passes that moved a spare further each time left a spare flip-flop 14 um from its cluster's centre in run 16.
+A spare still blocked after 32 passes stays, and the route releases the nets that block it. Taking such spares out instead left 50 registers up to 29 um from a spare flip-flop in a trial of the stage.
 
 Every input is tied low to the cluster's TIELO, the flip-flop's D, SI, SE and CLK too, so the clock tree gets no sink and the spare flip-flops sit on no chain. Outputs are open. Spares and tie nets are named ``spare_c<cluster>_<kind><n>`` and ``spare_c<cluster>_tielo``, and are dont_touch, so that no repair removes them.
 
@@ -57,14 +59,14 @@ Confined routes
 The router rips up and reroutes neighbouring nets whatever their wire type, so the nets that must not change are held in another way.
 Every route after release 1.0 (the spares' tie nets, and each round of the patch) runs in scratch sessions:
 
-* The patched database is written as DEF. A session reads it, cuts the die down to an area that holds its nets' pins with a margin of 5 um, drops the cells that do not lie wholly inside, and clips the held wires to the area. A ring of 1 um along the area's edge is obstructed on M1 to M7.
+* The patched database is written as DEF. A session reads it, cuts the die down to an area that holds its nets' pins with a margin of 5 um, drops the cells that do not lie wholly inside, and clips the held wires to the area. A ring of 1 um along the area's edge is obstructed on M1 to M7. A dropped cell that reaches into the area stays as obstructions over its part inside, on each layer of its master's pins and obstructions, so that no route crosses a macro (run 16 routed nets through macros that a session had dropped).
 * The released DEF has no keep-out obstruction, so the session makes the M1 to M5 obstruction again from the floorplan's box.
 * Every held net is made special, with its shapes turned into special wires, and only the listed nets are routed, by global and detailed routing.
 * The wiring of the routed nets is copied into the patched database, opcode for opcode.
 
 Each net's window is the box of its pins grown by 5 um. Windows that overlap go to different waves, which run one after another, each from a DEF that holds the earlier waves' wires. Within a wave, windows are packed west to east into areas of up to 2,500 um2 that overlap no other window of the wave, one session each, six side by side on two threads each.
 A net is listed when a patch or repair creates or reconnects it, when it belongs to a start cell whose master changed (unless only the Vt changed and the pin shapes are the same), or when it is a spare's tie net.
-A held net is released, routed again and listed with its reason, when its M2 wires or V1 and V2 landings leave a new cell's pin no free track, when its M1 wiring crosses a new cell, or when a session's new wires short to it.
+A held net is released, routed again and listed with its reason, when its M2 wires or V1 and V2 landings leave a new cell's pin no free track or reach a new cell's M2 shapes, when its M1 wiring crosses a new cell, or when a session's new wires short to it.
 A session that is not clean is routed again in the next attempt, up to four, with the nets that its markers name. The first attempt stops the router after four iterations; later attempts give it up to twelve, since a marker against a supply net (such as a tie net's wire beside a VIA23 to VIA45 stack) names no net to release and is cleared only by rerouting the session's own nets (run 15's failing session was clean at the fifth iteration). A session of a later attempt that still leaves markers and names no held signal net stops the stage, since the same input routes the same way again.
 Each stage then compares every held net's wiring with release 1.0's DEF by name (``eco/held_nets.py``), and stops on any difference.
 

@@ -61,10 +61,38 @@ proc crossing { x0 y0 x1 y1 } {
   expr {$x0 < $::area_x1 && $x1 > $::area_x0 && $y0 < $::area_y1 && $y1 > $::area_y0}
 }
 
+# A dropped cell that reaches into the area leaves an obstruction there on each layer that
+# its master has shapes on, so that no route crosses a macro's pins and obstructions, or a
+# wide cell's, beyond the ring (run 16: 29 shorts and spacing markers on M3 and M4 at
+# macros and their supply pins).
 set dropped 0
+set remains {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if { ![inside [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
+  set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if { ![inside {*}$bounds] } {
+    if { [crossing {*}$bounds] } {
+      set master [$inst getMaster]
+      set layers {}
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach shape [$mpin getGeometry] {
+            if { [$shape getTechLayer] ne "NULL" } {
+              dict set layers [[$shape getTechLayer] getName] 1
+            }
+          }
+        }
+      }
+      foreach shape [$master getObstructions] {
+        if { [$shape getTechLayer] ne "NULL" } {
+          dict set layers [[$shape getTechLayer] getName] 1
+        }
+      }
+      set routing [lmap layer [dict keys $layers] {
+        expr {[[$tech findLayer $layer] getType] eq "ROUTING" ? $layer : [continue]}
+      }]
+      lappend remains $routing [clip {*}$bounds]
+    }
     odb::dbInst_destroy $inst
     incr dropped
   }
@@ -100,6 +128,10 @@ obstruct $layers $area_x0 $inner_y1 $area_x1 $area_y1
 obstruct $layers $area_x0 $area_y0 $inner_x0 $area_y1
 obstruct $layers $inner_x1 $area_y0 $area_x1 $area_y1
 
+foreach {layers box} $remains {
+  obstruct $layers {*}$box
+}
+
 # KEEP-OUT
 # The released DEF carries no routing obstruction, so the floorplan's keep-out is made
 # again on M1 to M5.
@@ -132,7 +164,7 @@ foreach net [$block getNets] {
     $net setSpecial
   }
 }
-puts "confined route: [llength $routed] nets to route, $held held ($shapes shapes), $dropped cells dropped"
+puts "confined route: [llength $routed] nets to route, $held held ($shapes shapes), $dropped cells dropped, [expr {[llength $remains] / 2}] of them left as obstructions where they reach in"
 
 # ROUTE
 if { [llength $routed] == 0 } {

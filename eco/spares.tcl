@@ -17,9 +17,11 @@ remove_fillers
 # CLUSTER MIX
 # Two of each simple gate, one of each complex gate, the design's register, and the
 # cluster's tie cells. The kind in a spare's name is the part the reach report reads.
+# XOR2xp5 and XNOR2xp5 have their pins on M1 only; the x1 cells have an M2 pin shape,
+# which another net's M2 wire over it shorts (run 16).
 set mix {
   inv INVx2 2   buf BUFx2 2   nand NAND2x1 2   nor NOR2x1 2
-  aoi AOI22x1 1   oai OAI22x1 1   ao AO22x1 1   xor XOR2x1 1   xnor XNOR2x1 1
+  aoi AOI22x1 1   oai OAI22x1 1   ao AO22x1 1   xor XOR2xp5 1   xnor XNOR2xp5 1
   sdfh SDFHx1 1   tielo TIELOx1 1   tiehi TIEHIx1 1
 }
 
@@ -216,17 +218,18 @@ foreach center $centers {
 legalize $block $spares
 
 # PIN ACCESS
-# A spare whose pins the held wires leave without a free M2 track tries other sites around
-# where the legalizer first put it, one candidate a pass: a row up or down (each row has
-# M2 tracks of its own), and 30, 60 or 90 sites east or west, never beyond 4.9 um. Passes
-# that went further each time left a spare flip-flop 14 um from its cluster's centre and
-# 37 registers beyond 20 um of one (run 16); candidates within one or three rows only
-# left 56 pins blocked. A spare still blocked after the last pass stays, since taking it
-# out left registers 29 um from a spare flip-flop (run 14), and the route releases the
-# nets that block it.
+# A spare whose pins the held wires leave without a free M2 track, or whose M2 pin and
+# obstruction shapes another net's M2 shapes reach, tries other sites around where the
+# legalizer first put it, one candidate a pass, nearer first: up to four rows up or down
+# (each row has M2 tracks of its own), and 30 or 60 sites east or west, never beyond
+# 3.8 um. Passes that went further each time left a spare flip-flop 14 um from its
+# cluster's centre and 37 registers beyond 20 um of one (run 16). A spare still blocked
+# after the last pass stays, since taking it out left registers 29 um from a spare
+# flip-flop (run 14), and the route releases the nets that block it.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set offsets {{0 1} {0 -1} {30 1} {-30 -1} {30 0} {-30 0} {0 2} {0 -2}
-  {60 1} {-60 -1} {60 0} {-60 0} {90 1} {-90 -1} {30 -1} {-30 1}}
+set offsets {{0 1} {0 -1} {0 2} {0 -2} {0 3} {0 -3} {30 0} {-30 0} {0 4} {0 -4} {30 1} {-30 -1}
+  {30 -1} {-30 1} {30 2} {-30 -2} {30 -2} {-30 2} {60 0} {-60 0} {60 1} {-60 -1} {60 -1} {-60 1}
+  {30 3} {-30 -3} {30 -3} {-30 3} {60 2} {-60 -2} {60 -2} {-60 2}}
 set origin {}
 foreach inst $spares {
   dict set origin [$inst getName] [$inst getLocation]

@@ -190,14 +190,57 @@ proc open_path { encoder tech junctions pending } {
   }
 }
 
+# The M2 shapes of a placed cell's master, pins and obstructions, each with its pin's name
+# ("" for an obstruction), in the design's coordinates, for the four orientations of a row.
+proc m2_shapes { inst } {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set x [[$inst getBBox] xMin]
+  set y [[$inst getBBox] yMin]
+  set orient [$inst getOrient]
+  set rects {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2" } {
+          lappend rects [list [$mterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if { [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2" } {
+      lappend rects [list "" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set shapes {}
+  foreach rect $rects {
+    lassign $rect name x0 y0 x1 y1
+    switch -- $orient {
+      R0 { lappend shapes [list $name [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] }
+      MX { lappend shapes [list $name [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]] }
+      MY { lappend shapes [list $name [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}]] }
+      R180 { lappend shapes [list $name [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}]] }
+      default { error "wire_copy: [$inst getName] has orientation $orient, which m2_shapes does not take" }
+    }
+  }
+  return $shapes
+}
+
 # PIN ACCESS
 # A new pin is reached by a V1 on one of the M2 tracks over it. A track is taken when
 # another net's M2 wire, or a V1 or V2 with its M2 landing, lies on it within a via's
 # reach of the pin. A pin with every track taken is blocked; M1 wiring or V1 cuts over a
-# new cell block it too. Returns a dict from each blocked pin or cell to its blocking nets.
+# new cell block it too. Some masters (SDFHx1, XOR2x1, XNOR2x1) have pin or obstruction
+# shapes on M2: another net's M2 shape within the M2 spacing of one shorts to it or breaks
+# its spacing whatever track is free (run 16: 206 shorts on M2 and 33 end-of-line markers
+# at spare cells), so it blocks the cell. Returns a dict from each blocked pin or cell
+# to its blocking nets.
 proc access_blockers { block iterms insts } {
   set reach 54
   set half_track 9
+  set m2_space 18
   set bin_size 2000
   set tracks [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M2]] getGridY]]
   set boxes {}
@@ -211,6 +254,14 @@ proc access_blockers { block iterms insts } {
   foreach inst $insts {
     set box [$inst getBBox]
     dict set boxes "cell [$inst getName]" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] ""]
+    set index 0
+    foreach shape [m2_shapes $inst] {
+      lassign $shape name x0 y0 x1 y1
+      set own [expr {$name eq "" ? "NULL" : [[$inst findITerm $name] getNet]}]
+      dict set boxes "m2 [$inst getName]/[expr {$name eq "" ? "obstruction" : $name}] [incr index]" \
+        [list [expr {$x0 - $m2_space}] [expr {$y0 - $m2_space}] [expr {$x1 + $m2_space}] [expr {$y1 + $m2_space}] \
+          [expr {$own eq "NULL" ? "" : [$own getName]}]]
+    }
   }
   set bins {}
   dict for {label box} $boxes {
@@ -263,6 +314,10 @@ proc access_blockers { block iterms insts } {
                 if { $layer in {M1 V1} } {
                   dict set hits $label $name cell
                 }
+              } elseif { [string match "m2 *" $label] } {
+                if { $layer in {M2 V1 V2} } {
+                  dict set hits $label $name shape
+                }
               } else {
                 dict lappend hits $label [list $name $y0 $y1]
               }
@@ -275,7 +330,7 @@ proc access_blockers { block iterms insts } {
 
   set blocked {}
   dict for {label records} $hits {
-    if { [string match "cell *" $label] } {
+    if { [string match "cell *" $label] || [string match "m2 *" $label] } {
       dict set blocked $label [dict keys $records]
       continue
     }

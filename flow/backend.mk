@@ -47,7 +47,7 @@ export SPARE_UNITS = decoder entry exit_station
 export SPARE_UNIT_PITCH_UM = 15
 export SPARE_COVER_UM = 13
 export SPARE_MACRO_HALO_UM = 2
-export SPARE_ACCESS_PASSES = 16
+export SPARE_ACCESS_PASSES = 32
 
 # CONFINED
 # routes of release 1.2 in scratch sessions: margin of an area around its nets' pins, the

@@ -33,3 +33,20 @@ kv_slice-1.1,setup_slack_ns,0.003548
 kv_slice-1.1,synth_cells,69224
 kv_slice-1.1,timed_endpoints,19078
 kv_slice-1.1,wire_length_um,703721
+kv_slice-1.2,bench_append_bits_per_cycle,1024
+kv_slice-1.2,bench_cycles,2222
+kv_slice-1.2,bench_read_bits_per_cycle,1024
+kv_slice-1.2,bench_read_latency_cycles,5
+kv_slice-1.2,bench_stream_latency_cycles,3
+kv_slice-1.2,cell_area_um2,7624.32
+kv_slice-1.2,core_area_um2,24786.9
+kv_slice-1.2,die_area_um2,25580
+kv_slice-1.2,excepted_endpoints,0
+kv_slice-1.2,exceptions,2
+kv_slice-1.2,hold_slack_ns,0.005212
+kv_slice-1.2,period_ns,0.941
+kv_slice-1.2,power_mw,190.95
+kv_slice-1.2,setup_slack_ns,0.006246
+kv_slice-1.2,synth_cells,69224
+kv_slice-1.2,timed_endpoints,19078
+kv_slice-1.2,wire_length_um,704872

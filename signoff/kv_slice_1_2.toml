@@ -54,10 +54,11 @@ max = 0
 figure = "cells_resized"
 max = 10
 
-# Nets rerouted: 185 in run 14 (the patch's nets and the held nets that the spare stage
-# and the rounds released). The spare stage now also releases the held signal nets within
-# CONFINED_NEAR_UM of a marker against a supply net, some ten a session that needs it, so
-# the bound is 240.
+# Nets rerouted: 185 in run 14 and 207 in run 16 (the patch's nets and the held nets that
+# the spare stage and the rounds released), bounded at 240. The spare stage's M2 shape
+# check, added after run 16, makes the route release the nets that block some thirty spare
+# flip-flops (136 in a trial of its placement), so the next run may pass this bound; it is
+# then set again from that run with the released nets counted.
 [[goal]]
 figure = "nets_rerouted"
 max = 240

@@ -48,8 +48,26 @@ Every figure below comes from run 13, one `make signoff SIGNOFF_ARGS="--record -
 
 Release 1.1 is **signed off** by the sign-off command: run 13 gives SIGNOFF PASS at `kv_slice-1.1`, with 28 checks passed (`frozen`, `equiv`, `rtl` and `goals` among them) and lock, antenna, rebuilt, levels, faults and record not applicable. Its own checks passed on the final database but one: the layout XOR against release 1.0 (`make layout-xor-1.1`), whose routing layers differ away from the patch because the patch's detailed routes visited the whole die (178 nets rerouted, 91 changed). It stands in `signoff/pending` under `layout-xor-1.1`. The lock check is not applicable in a clone; run in the project's checkout (`signoff run signoff/kv_slice_1_1.toml --only lock`), it passes.
 
-Release 1.2 is **not signed off** at this commit. Its stages (spares, confined routes, the patch, the trial), configuration and own checks are in place, and one pass on the development build (run 14) met timing (+7.9 ps setup at SS, +5.2 ps hold at FF), passed frozen, equiv, rtl and goals, kept 71,253 held nets equal to release 1.0's by name, and counted 185 nets rerouted, equal to the stage's list. Its sign-off run failed routing, LVS, DRC, grid, drop and parasitics, from four faults of the wire copy and the spare stage that are fixed in commit 45aa010 ([run 14](runs/r14_release_1_2_trial.rst)).
-Run 15, from a clean checkout, rebuilt release 1.0 and matched its checksums, but its spare stage failed at commit 92a608e: after four attempts one session kept a spacing marker between the tie net of a blocked spare flip-flop (`spare_c46_sdfh1`) and `VSS` ([run 15](runs/r15_release_1_2_clean.rst)). So the release 1.2 figures, its sign-off run, the layout XOR against release 1.0 and the metal-only trial's result are open, and the item stands in `signoff/pending` under `release-1.2`.
+Release 1.2 is **not signed off** at this commit. Run 16 ran its stages to the end from run 15's clean clone at commit 300d296 ([run 16](runs/r16_release_1_2_signoff.rst)): the spare stage routed every tie net, the patch was clean in one round (+6.2 ps setup at SS, +5.2 ps hold at FF), the held nets of both stages equalled release 1.0's by name (71,230 after the patch), and the metal-only trial met timing (+3.3 ps setup, +5.2 ps hold). Its sign-off run gives `SIGNOFF FAIL kv_slice-1.2`: 25 checks passed (`frozen`, `equiv`, `rtl`, `slack`, `clocks`, `goals` among them) and routing, DRC and LVS failed. The causes:
+
+* Spare pins on M2 (XOR2x1, XNOR2x1, SDFHx1) over held M2 wires, which the access check did not look for.
+* Macros dropped from a confined session's area, so that nets were routed through them.
+* Spare flip-flops moved too far by the access passes: `make spare-reach` failed, with 37 registers beyond 20 um of a spare flip-flop.
+
+`make layout-xor` also failed outside its windows, not yet traced. The changes since (commit 61095c5 and the commit after it) check M2 pin shapes, take XOR2xp5 and XNOR2xp5, keep a dropped cell's layers obstructed, and search spare sites within 3.8 um. They were tried on the stage's placement only. The item stands in `signoff/pending` under `release-1.2`.
+
+Release 1.2's targets in run 16 (commit 300d296, `--record --out build/signoff-r16`; figures in `runs/signoff.csv` under `kv_slice-1.2`):
+
+| Target (specification, or the change plan of release 1.2) | Measured | Run, commit | State |
+|---|---|---|---|
+| 941 ps, setup at SS | +6.2 ps (func) | 16, 300d296 | met |
+| Hold at every corner | +5.2 ps at FF, +14.7 ps at SS | 16, 300d296 | met |
+| Frozen against release 1.0 but the spares, the new sink and the swept gates | passed; 978 cells added, 25 removed, none resized or moved, 207 nets rerouted (goals 1,052, 25, 10, 0, 240) | 16, 300d296 | met |
+| Every held net's wiring as release 1.0's | 71,230 held nets equal | 16, 300d296 | met |
+| Routing, DRC and LVS | 400 routing markers, 31 DRC markers, 70 LVS shorts, at spare pins on M2 and through dropped macros | 16, 300d296 | open |
+| Each spare kind within 20 um of every register and clock gate | spare flip-flop 25.7 um, 37 registers beyond | 16, 300d296 | open |
+| GDS differs from release 1.0 only at the spares, the patch and the rerouted nets | 16 layers differ outside the windows | 16, 300d296 | open |
+| Metal-only trial: release 1.1's change from spares alone meets timing | +3.3 ps setup at SS, +5.2 ps hold at FF; frozen passed; routing not judged | 16, 300d296 | timing met, routing open |
 
 ## Releases
 
@@ -64,7 +82,7 @@ Release 1.2 carries release 1.1's function and RTL unchanged; RTL freeze is unto
 * Release 1.1's drop patch is made again on the database with spares, in its own variant (`v12patch`), so `signoff/kv_slice_1_1.toml` still reads release 1.1's database (`patch`).
 * The sign-off configuration is `signoff/kv_slice_1_2.toml` (`kv_slice-1.2`), with the spares, the patch's clock sink and its swept gates excepted from the frozen table, and a goal on added cells of the spare count plus the patch script's bound.
 
-A metal-only change on release 1.2 can rewire logic that maps onto the spare kinds within 20 um of the registers it touches: a gated next state, a new register with a small cone, an inversion or a 2:1 select. It cannot add a clock gate, a macro port, a pin or a buffer tree, resize a cell, or repair a path whose slack the extra spare wire uses up (release 1.2's worst setup slack at SS is +7.9 ps in run 14); those need new cells and every mask.
+A metal-only change on release 1.2 can rewire logic that maps onto the spare kinds within 20 um of the registers it touches: a gated next state, a new register with a small cone, an inversion or a 2:1 select. It cannot add a clock gate, a macro port, a pin or a buffer tree, resize a cell, or repair a path whose slack the extra spare wire uses up (release 1.2's worst setup slack at SS is +6.2 ps in run 16); those need new cells and every mask.
 
 ### Release 1.1
 
