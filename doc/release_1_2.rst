@@ -49,7 +49,8 @@ A cluster starts stacked at its centre, and the legalizer spreads it into the ne
 Spare sites are chosen by pin access. Signal routing starts at M2, so an input pin is reached by a V1 on one of the M2 tracks over it. A track is taken when another net's M2 wire, or a V1 or V2 with its M2 landing, lies on it within 54 nm of the pin.
 XOR2x1, XNOR2x1 and SDFHx1 also have pin or obstruction shapes on M2, which another net's M2 wire over them shorts whatever track is free (run 16); a cell is blocked when another net's M2 shape lies within the M2 spacing (18 nm) of one. The spare XOR and XNOR are therefore XOR2xp5 and XNOR2xp5, with pins on M1 only.
 Each cluster starts as a row centred on its centre, with the flip-flop in the middle. A blocked spare tries one candidate site a pass around its first legal place, nearer first: up to four rows up or down, and 30 or 60 sites east or west, never beyond 3.8 um. Passes that moved a spare further each time left a spare flip-flop 14 um from its cluster's centre in run 16.
-A spare still blocked after 32 passes stays, and the route releases the nets that block it. Taking such spares out instead left 50 registers up to 29 um from a spare flip-flop in a trial of the stage.
+A spare still blocked after 32 passes stays, and the route releases the nets that block it.
+The filler cells are taken out for the spares' legalization and put back where no spare overlaps them; the rest of a removed filler's span, beside the spares, is filled again. Refilling every gap changed the fill of whole row gaps in run 16, beyond the layout XOR's 2 um around a spare. Taking such spares out instead left 50 registers up to 29 um from a spare flip-flop in a trial of the stage.
 
 Every input is tied low to the cluster's TIELO, the flip-flop's D, SI, SE and CLK too, so the clock tree gets no sink and the spare flip-flops sit on no chain. Outputs are open. Spares and tie nets are named ``spare_c<cluster>_<kind><n>`` and ``spare_c<cluster>_tielo``, and are dont_touch, so that no repair removes them.
 

@@ -12,7 +12,21 @@ proc um { value } {
   ord::dbu_to_microns $value
 }
 
+# The filler cells are taken out so that the spares can be legalized, and those that no
+# spare overlaps are put back where they were, so that the fill changes only around the
+# spares (refilling every gap changed the fill of whole row gaps, beyond the layout XOR's
+# 2 um around a spare, in run 16).
+set fillers {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+      {*}[$inst getLocation] [$inst getPlacementStatus]]
+  }
+}
 remove_fillers
+set fillers [lmap filler $fillers {
+  expr {[$block findInst [lindex $filler 0]] eq "NULL" ? $filler : [continue]}
+}]
 
 # CLUSTER MIX
 # Two of each simple gate, one of each complex gate, the design's register, and the
@@ -298,8 +312,80 @@ foreach inst $spares {
 close $list
 
 # FILL AND SUPPLIES
+# The fillers that no spare overlaps go back where they were. The rest of each removed
+# filler's span, less the spares in it, is filled again, widest fill cell first, in the
+# removed filler's orientation, so that the fill changes only beside the spares.
+# filler_placement would fill every free site again, over the fillers put back.
 # global_connect passes over dont_touch cells, so the spares are marked after it.
-filler_placement $::env(FILL_CELLS)
+set boxes {}
+foreach inst $spares {
+  set box [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set fill_masters [lsort -integer -decreasing -index 0 [lmap name $::env(FILL_CELLS) {
+  set master [$db findMaster $name]
+  if { $master eq "NULL" } {
+    error "spares: no fill cell $name"
+  }
+  list [$master getWidth] $master
+}]]
+set restored 0
+set refilled 0
+foreach filler $fillers {
+  lassign $filler name master orient x y status
+  set master [$db findMaster $master]
+  set x1 [expr {$x + [$master getWidth]}]
+  set y1 [expr {$y + [$master getHeight]}]
+  set cuts {}
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if { $x < $bx1 && $x1 > $bx0 && $y < $by1 && $y1 > $by0 } {
+      lappend cuts [list $bx0 $bx1]
+    }
+  }
+  if { [llength $cuts] == 0 } {
+    set inst [odb::dbInst_create $block $master $name]
+    if { $inst eq "NULL" } {
+      error "spares: filler $name cannot be put back"
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    incr restored
+    continue
+  }
+  set start $x
+  set piece 0
+  foreach cut [concat [lsort -integer -index 0 $cuts] [list [list $x1 $x1]]] {
+    lassign $cut cut0 cut1
+    set gap [expr {min($cut0, $x1) - $start}]
+    while { $gap > 0 } {
+      set chosen ""
+      foreach entry $fill_masters {
+        lassign $entry width fill
+        if { $width <= $gap } {
+          set chosen $fill
+          break
+        }
+      }
+      if { $chosen eq "" } {
+        error "spares: a gap of $gap at $start $y that no fill cell fits"
+      }
+      set inst [odb::dbInst_create $block $chosen ${name}_s[incr piece]]
+      if { $inst eq "NULL" } {
+        error "spares: fill cell ${name}_s$piece cannot be placed"
+      }
+      $inst setOrient $orient
+      $inst setLocation $start $y
+      $inst setPlacementStatus $status
+      incr refilled
+      incr start [$chosen getWidth]
+      incr gap -[$chosen getWidth]
+    }
+    set start [expr {max($start, $cut1)}]
+  }
+}
+log "$restored of [llength $fillers] filler cells put back where they were, $refilled placed beside the spares"
 global_connect
 check_placement
 foreach inst $spares {

@@ -53,7 +53,7 @@ The routing check's 400 markers (206 shorts on M2, 76 and 48 corner-spacing mark
 * **Macros dropped from a session.** A session dropped every cell that did not lie wholly inside its area, macros too, with their pins and obstructions; the ring along the area's edge is only 1 um wide. Nets that crossed a macro were routed through its M2 to M4 obstructions and its supply pins: nets released by the spare stage (``_018943_`` and ``_020859_`` over ``g_bank[13].g_segment2``), and nets of the patch (``_004014_`` over three macros of the south row, and the clock leaf net ``clknet_leaf_26_clk_regs``).
 * **Reach of the spare flip-flops.** The access passes moved a blocked spare further east or west each pass, up to 90 sites, and the cluster row started 20 sites west of the centre with the flip-flop twelfth: ``spare_c42_sdfh1`` ended 14 um east of its cluster's centre.
 
-The layout XOR's differences outside its windows lie mostly on the device layers (polygons outside: LISD 465, V0 509, SDT 136, Active 87, LIG 86, M1 86, GCut 42), with few on M2 to V3 (8 or fewer a layer). The spare stage removes every filler cell and fills the die again, which changes the fill of a whole row gap around each spare, beyond the check's 2 um; this cause was read from the stage script and the layers, and has not been confirmed on the layout. The corner-spacing markers between held nets were not traced further.
+The layout XOR's differences outside its windows lie mostly on the device layers (polygons outside: LISD 465, V0 509, SDT 136, Active 87, LIG 86, M1 86, GCut 42), with few on M2 to V3 (8 or fewer a layer). The spare stage removes every filler cell and fills the die again, which changes the fill of a whole row gap around each spare, beyond the check's 2 um; this cause was read from the stage script and the layers, and has not been confirmed on the layout. The stage now keeps the fillers away from the spares (below); no layout XOR has run since. The corner-spacing markers between held nets were not traced further.
 
 Changes since
 -------------
@@ -65,6 +65,8 @@ Changes since
   * takes XOR2xp5 and XNOR2xp5, whose pins are on M1 only, as the spare XOR and XNOR;
   * leaves a cell that reaches into a session's area as obstructions on the layers of its master's pins and obstructions;
   * gives the access passes 32 candidates within 3.8 um.
+
+* A later commit puts back every filler cell that no spare overlaps, and fills only the rest of the removed fillers' spans beside the spares. On the development build's placement (one access pass), 89,477 of 90,522 fillers stayed as they were, 2,189 fill cells were placed beside the spares, and ``check_placement`` passed.
 
 The placement part of the stage was tried with each change on the development build, whose release 1.0 base matches the checksums. The script was a copy of ``eco/spares.tcl`` cut before the tie route, run by hand; its databases went to ``make spare-reach``. Pins blocked after the last pass, and the reach:
 
