@@ -59,14 +59,14 @@ Changes since
 -------------
 
 * Commit 61095c5 centres each cluster's row on its centre with the flip-flop in the middle, and tries candidate sites around a blocked spare's first legal place, nearer first, instead of moving it further each pass.
-* The commit after it:
+* Commit f69f935:
 
   * checks each new cell's M2 pin and obstruction shapes against other nets' M2 shapes within the M2 spacing, as a blocked cell (``access_blockers``);
   * takes XOR2xp5 and XNOR2xp5, whose pins are on M1 only, as the spare XOR and XNOR;
   * leaves a cell that reaches into a session's area as obstructions on the layers of its master's pins and obstructions;
   * gives the access passes 32 candidates within 3.8 um.
 
-* A later commit puts back every filler cell that no spare overlaps, and fills only the rest of the removed fillers' spans beside the spares. On the development build's placement (one access pass), 89,477 of 90,522 fillers stayed as they were, 2,189 fill cells were placed beside the spares, and ``check_placement`` passed.
+* Commit ac58b35 puts back every filler cell that no spare overlaps, and fills only the rest of the removed fillers' spans beside the spares. On the development build's placement (one access pass), 89,477 of 90,522 fillers stayed as they were, 2,189 fill cells were placed beside the spares, and ``check_placement`` passed.
 
 The placement part of the stage was tried with each change on the development build, whose release 1.0 base matches the checksums. The script was a copy of ``eco/spares.tcl`` cut before the tie route, run by hand; its databases went to ``make spare-reach``. Pins blocked after the last pass, and the reach:
 

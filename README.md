@@ -54,7 +54,7 @@ Release 1.2 is **not signed off** at this commit. Run 16 ran its stages to the e
 * Macros dropped from a confined session's area, so that nets were routed through them.
 * Spare flip-flops moved too far by the access passes: `make spare-reach` failed, with 37 registers beyond 20 um of a spare flip-flop.
 
-`make layout-xor` also failed outside its windows, not yet traced. The changes since (commit 61095c5 and the commit after it) check M2 pin shapes, take XOR2xp5 and XNOR2xp5, keep a dropped cell's layers obstructed, and search spare sites within 3.8 um. They were tried on the stage's placement only. The item stands in `signoff/pending` under `release-1.2`.
+`make layout-xor` also failed outside its windows, not yet traced. The changes since (commits 61095c5, f69f935 and ac58b35) check M2 pin shapes, take XOR2xp5 and XNOR2xp5, keep a dropped cell's layers obstructed, search spare sites within 3.8 um, and put release 1.0's filler cells back away from the spares. They were tried on the stage's placement only. The item stands in `signoff/pending` under `release-1.2`.
 
 Release 1.2's targets in run 16 (commit 300d296, `--record --out build/signoff-r16`; figures in `runs/signoff.csv` under `kv_slice-1.2`):
 
