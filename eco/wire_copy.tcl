@@ -621,6 +621,118 @@ proc drc_shorts { path } {
   return $shorts
 }
 
+# SPLICED CHECK
+# The router in a scratch session checks no corner spacing between its own wires and the
+# held nets' special wiring (run 16: sign-off found 70 such markers between routed and held
+# nets on M2 and M3; on the spare stage's database, drt::check_drc reports the one between
+# _002213_ and net12130 with every net a regular net, and nothing with the held nets made
+# special). So the wiring is checked again here, where every net is a regular net as in
+# sign-off's routing check, in vertical strips of CONFINED_CHECK_STRIP_UM with a margin of
+# 1 um, over a coarse GCell grid (13.1 um / 7, as sign-off's tiles; the router's grid makes
+# the check take the whole memory), which is put back afterwards. A marker counts when one
+# of its nets is a routed net or one of its sources is a new cell. Returns, for each such
+# routed net or, with a new cell alone, each held net beside it, the net and a report in
+# the router's format that holds its markers.
+proc spliced_markers { block routed cells folder stem } {
+  set grid [$block getGCellGrid]
+  set patterns {}
+  foreach axis {X Y} {
+    for {set i 0} {$i < [$grid getNumGridPatterns$axis]} {incr i} {
+      lappend patterns $axis [$grid getGridPattern$axis $i]
+    }
+  }
+  set die [$block getDieArea]
+  set step [ord::microns_to_dbu [expr {13.1 / 7}]]
+  $grid resetGrid
+  $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
+  $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+  set width [ord::microns_to_dbu $::env(CONFINED_CHECK_STRIP_UM)]
+  set margin [ord::microns_to_dbu 1.0]
+  set reports {}
+  set index 0
+  for {set x [$die xMin]} {$x < [$die xMax]} {incr x $width} {
+    incr index
+    set path $folder/${stem}_check_$index.rpt
+    file delete $path
+    set box [list [expr {max([$die xMin], $x - $margin)}] [$die yMin] \
+      [expr {min([$die xMax], $x + $width + $margin)}] [$die yMax]]
+    drt::check_drc -box $box -output_file $path -marker_name confined_check
+    set category [$block findMarkerCategory confined_check]
+    if { $category ne "NULL" } {
+      odb::dbMarkerCategory_destroy $category
+    }
+    if { ![file exists $path] } {
+      error "confined route: the check of strip $index of $stem wrote no report"
+    }
+    lappend reports $path
+  }
+  $grid resetGrid
+  foreach {axis pattern} $patterns {
+    $grid addGridPattern$axis {*}$pattern
+  }
+
+  set new {}
+  foreach name $cells {
+    dict set new $name 1
+  }
+  set found {}
+  set seen {}
+  set total 0
+  foreach path $reports {
+    foreach record [lrange [split [string map [list "violation type:" \x01] [file_text $path]] \x01] 1 end] {
+      incr total
+      if { ![regexp {srcs: ([^\n]*)} $record -> sources] || ![regexp {bbox = ([^\n]*) on Layer (\S+)} $record -> box layer] } {
+        error "confined route: an unparsed marker in $path: $record"
+      }
+      # A marker in the margin of two strips is read once.
+      if { [dict exists $seen "$sources $box $layer"] } {
+        continue
+      }
+      dict set seen "$sources $box $layer" 1
+      set nets {}
+      set insts {}
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if { ![regexp {^(\w+):(.*)$} $source -> kind name] } {
+          error "confined route: an unparsed marker source in $path: $source"
+        }
+        if { $kind eq "net" } {
+          lappend nets $name
+        } elseif { $kind eq "inst" } {
+          lappend insts $name
+        }
+      }
+      set keys [lmap name $nets { expr {[dict exists $routed $name] ? $name : [continue]} }]
+      if { [llength $keys] == 0 && [llength [lmap name $insts { expr {[dict exists $new $name] ? $name : [continue]} }]] > 0 } {
+        set keys {}
+        foreach name $nets {
+          set net [$block findNet $name]
+          if { $net eq "NULL" } {
+            error "confined route: no net $name, named by a marker in $path"
+          }
+          if { ![$net isSpecial] } {
+            lappend keys $name
+          }
+        }
+      }
+      foreach key [lrange $keys 0 0] {
+        dict lappend found $key "violation type:$record"
+      }
+    }
+  }
+  set failed {}
+  set count 0
+  dict for {name records} $found {
+    incr count
+    set path $folder/${stem}_check_net_$count.rpt
+    set report [open $path w]
+    puts -nonewline $report [join $records ""]
+    close $report
+    lappend failed [list $name] $path
+  }
+  puts "confined route: $stem, the check of the spliced wiring found $total markers in [llength $reports] strips, [dict size $found] routed nets or held nets beside a new cell among them"
+  return $failed
+}
+
 # CONFINED ROUTE
 # The listed nets are routed in scratch sessions with every other net held, and their
 # wiring is copied back. A held net that blocks a new pin or crosses a new cell is
@@ -664,7 +776,32 @@ proc route_confined { block nets cells stem } {
     # can clear (such as one against a supply net's via stack).
     set iterations [expr {$attempt == 1 ? $::env(CONFINED_END_ITER) : $::env(CONFINED_RETRY_END_ITER)}]
     set failed [route_sessions $block $pending $folder ${stem}_$attempt $iterations]
+    set checked [spliced_markers $block $routed $cells $folder ${stem}_$attempt]
     set pending {}
+    # A net that the check names is routed again with the held nets of its markers. A held
+    # net beside a new cell is routed itself, since the router sees the cell's pins once the
+    # net is a regular one; the attempts bound the repeats.
+    foreach {nets drc} $checked {
+      foreach {names layer box} [drc_shorts $drc] {
+        foreach name $names {
+          set net [$block findNet $name]
+          if { $net eq "NULL" || [$net isSpecial] } {
+            continue
+          }
+          if { ![dict exists $routed $name] } {
+            dict set routed $name "released for a marker of the spliced check with [join [lsearch -all -inline -not -exact $names $name] {, }] on $layer at $box"
+          }
+          lappend nets $name
+        }
+      }
+      foreach name $nets {
+        if { ![dict exists $routed $name] } {
+          dict set routed $name "released for a marker of the spliced check beside a new cell ($drc)"
+        }
+        unroute $block $name
+      }
+      lappend pending {*}$nets
+    }
     foreach {nets drc} $failed {
       set released 0
       foreach {names layer box} [drc_shorts $drc] {

@@ -53,7 +53,8 @@ export SPARE_ACCESS_PASSES = 32
 # routes of release 1.2 in scratch sessions: margin of an area around its nets' pins, the
 # largest area that one session takes, sessions side by side with their threads, the
 # router's iterations in the first attempt and in later ones, and the attempts, each of
-# which releases the held nets that a session's new wires short to
+# which releases the held nets that a session's new wires short to, and the width of the
+# strips in which the spliced wiring is checked again after each attempt
 export CONFINED_MARGIN_UM = 5
 export CONFINED_AREA_UM2 = 2500
 export CONFINED_SESSIONS = 6
@@ -61,3 +62,4 @@ export CONFINED_THREADS = 2
 export CONFINED_END_ITER = 4
 export CONFINED_RETRY_END_ITER = 12
 export CONFINED_ATTEMPTS = 4
+export CONFINED_CHECK_STRIP_UM = 93
