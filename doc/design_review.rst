@@ -171,7 +171,7 @@ Release 1.2 adds spare cells to release 1.0's routed database and makes release 
    * - 23
      - Holding the untouched nets by wire type does not hold them. A detailed route of an ECO round rips up and reroutes neighbouring nets, as in release 1.1 (178 nets rerouted where the rounds changed 91), so the layout XOR fails far from the patch. Putting the released wires back afterwards overlaps the new ones.
      - serious
-     - Each route runs in scratch sessions read from the DEF, with every held net made special and its shapes turned into special wires. The listed nets are routed there and their wiring is copied into the patched database. Every held net's wiring is then compared by name with release 1.0's DEF, and the stage stops on any difference.
+     - Each route runs in scratch sessions read from the DEF, with every held net made special and its shapes turned into special wires. The listed nets are routed there and their wiring is copied into the patched database. Every held net's wiring is then compared by name with release 1.0's DEF, and the stage stops on any difference. The router in a scratch session checks no corner spacing against special wiring (run 16's sign-off run found such markers between routed and held nets), so after each attempt the spliced wiring is checked again with every net a regular net, and the nets that its markers name are routed again.
      - the held-net comparison in the spare and patch stages (``make held-nets``), and the layout XOR against release 1.0 (``make layout-xor``)
    * - 24
      - Spare sites screened on M1 and V1 screen out nothing, since signal routing starts at M2. Where the held M2 wires leave an input pin no free track, the route stops with DRT-1231 or leaves an open.

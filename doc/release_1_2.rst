@@ -69,6 +69,9 @@ Each net's window is the box of its pins grown by 5 um. Windows that overlap go 
 A net is listed when a patch or repair creates or reconnects it, when it belongs to a start cell whose master changed (unless only the Vt changed and the pin shapes are the same), or when it is a spare's tie net.
 A held net is released, routed again and listed with its reason, when its M2 wires or V1 and V2 landings leave a new cell's pin no free track or reach a new cell's M2 shapes, when its M1 wiring crosses a new cell, or when a session's new wires short to it.
 A session that is not clean is routed again in the next attempt, up to four, with the nets that its markers name. The first attempt stops the router after four iterations; later attempts give it up to twelve, since a marker against a supply net (such as a tie net's wire beside a VIA23 to VIA45 stack) names no net to release and is cleared only by rerouting the session's own nets (run 15's failing session was clean at the fifth iteration). A session of a later attempt that still leaves markers and names no held signal net stops the stage, since the same input routes the same way again.
+After each attempt the stage checks the spliced wiring again with ``drt::check_drc``, in its own session, where every net is a regular net as in sign-off's routing check: the router in a scratch session checks no corner spacing between its wires and the held nets' special wiring, and no short between a held net and an unconnected pin of a new cell, so run 16's sessions ended clean while sign-off found corner spacing markers between routed and held nets and shorts at spare pins.
+The check runs in strips 93 um wide over a coarse GCell grid (13.1 um / 7, as in sign-off's tiles), which is put back afterwards; on run 16's patched database it found 565 markers in 104 s at 10 GB, 154 nets to route again.
+Each routed net that a marker names is routed again in the next attempt with the held nets of its markers, and a held net in a marker with a new cell is routed itself, since the router sees the cell's pins once the net is a regular one.
 Each stage then compares every held net's wiring with release 1.0's DEF by name (``eco/held_nets.py``), and stops on any difference.
 
 Checks
