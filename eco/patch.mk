@@ -30,7 +30,7 @@ BASE_1_0_BASE := $(BASE_1_0)/build/kv_slice/results/asap7/kv_slice/base
 PATCH_LIBERTY := $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_*.lib.gz)))
 PATCH_MAX_REGISTERS := $(shell sed -n 's/^export ECO_PATCH_MAX_REGISTERS = //p' flow/backend.mk)
-PATCH_HASH := $(call hash,eco/cone_patch.py eco/patch.tcl flow/eco.tcl flow/eco_check.tcl \
+PATCH_HASH := $(call hash,eco/cone_patch.py eco/patch.tcl flow/eco.tcl flow/eco_check.tcl eco/wire_copy.tcl eco/fill_keep.tcl \
   constraints/kv_slice.shift.sdc,,$(SYNTH_HASH) $(BASE_1_0_HASH) $(call backend_section,ECO PATCH))
 PATCH_SETTINGS := ECO_PATCH=1 ECO_PATCH_SCRIPT=$(CURDIR)/eco/patch.tcl ECO_PATCH_EDITS=$(BUILD)/patch/edits.tcl \
   ECO_PATCH_CHAINS=$(BASE_1_0_BASE)/scan_chains.txt

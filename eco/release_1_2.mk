@@ -25,7 +25,7 @@ $(STAMPS)/spares.$(SPARES_HASH): $(STAMPS)/base-1.0.$(BASE_1_0_HASH)
 # compared with release 1.0's DEF by name.
 V12_RESULTS := $(BUILD)/results/asap7/kv_slice/v12patch
 V12_REPORTS := $(BUILD)/reports/asap7/kv_slice/v12patch
-V12_HASH := $(call hash,eco/cone_patch.py eco/patch.tcl flow/eco.tcl flow/eco_check.tcl \
+V12_HASH := $(call hash,eco/cone_patch.py eco/patch.tcl flow/eco.tcl flow/eco_check.tcl eco/fill_keep.tcl \
   constraints/kv_slice.shift.sdc,,$(SYNTH_HASH) $(SPARES_HASH) $(call backend_section,ECO PATCH CONFINED))
 V12_SETTINGS := ECO_PATCH=1 ECO_CONFINED=1 ECO_PATCH_SCRIPT=$(CURDIR)/eco/patch.tcl \
   ECO_PATCH_EDITS=$(BUILD)/v12patch/edits.tcl ECO_PATCH_CHAINS=$(BASE_1_0_BASE)/scan_chains.txt

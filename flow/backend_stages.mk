@@ -13,7 +13,8 @@ GLOBALROUTE_HASH := $(call hash,flow/route.tcl,ROUTE,$(CTS_HASH) $(call backend_
 ROUTE_HASH := $(call hash,flow/detail_route.tcl,,$(GLOBALROUTE_HASH))
 FINAL_HASH := $(call hash,flow/final.tcl flow/final_timing.tcl scripts/clock_report.tcl \
   scripts/bus_report.tcl constraints/kv_slice.func.sdc,,$(ROUTE_HASH) $(call backend_section,FINAL REPORTS))
-ECO_HASH := $(call hash,flow/eco.tcl flow/eco_check.tcl flow/clock_groups.tcl constraints/kv_slice.shift.sdc,,\
+ECO_HASH := $(call hash,flow/eco.tcl flow/eco_check.tcl eco/wire_copy.tcl eco/fill_keep.tcl \
+  flow/clock_groups.tcl constraints/kv_slice.shift.sdc,,\
   $(FINAL_HASH) $(call backend_section,ECO))
 ECO_MAX_ROUNDS := $(shell sed -n 's/^export ECO_MAX_ROUNDS = //p' flow/backend.mk)
 

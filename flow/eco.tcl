@@ -16,6 +16,7 @@ set from $::env(ECO_FROM_DIR)
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_DIR)/eco/wire_copy.tcl
+source $::env(PROJECT_DIR)/eco/fill_keep.tcl
 read_db $from/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
@@ -298,6 +299,9 @@ proc route_round { block } {
 load_parasitics $from/6_final.spef
 constrain
 report_slack "round $round before"
+if { $confined } {
+  set fillers [record_fillers $block]
+}
 remove_fillers
 snapshot $block
 global_route -start_incremental
@@ -427,7 +431,13 @@ if { [llength [changed_nets $block]] > 0 } {
 check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 
 # FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
+# A confined round keeps the fill away from its changes (eco/fill_keep.tcl).
+if { $confined } {
+  lassign [refill $block $fillers $::eco_cells "eco round $round"] restored placed
+  puts "eco round $round: $restored of [llength $fillers] fill cells put back where they were, $placed placed beside the changes"
+} else {
+  filler_placement $::env(FILL_CELLS)
+}
 global_connect
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
