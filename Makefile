@@ -194,7 +194,7 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-selftest
 	$(MAKE) check-floorplan-keepout-selftest KEEPOUT_SELFTEST_ODB=$(RESULTS)/3_place.odb \
 	  KEEPOUT_FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb
-	$(MAKE) spare-reach-selftest-placed held-nets-selftest
+	$(MAKE) spare-reach-selftest-placed held-nets-selftest wire-boxes-selftest
 	$(MAKE) reset-x reset-x-selftest
 	$(MAKE) scan-shift scan-shift-selftest
 

@@ -82,7 +82,7 @@ The project's own checks add:
 
 * ``make spare-reach``: the distance from every register and clock gate to the nearest spare of each kind, bounded at 20 um.
 * ``make held-nets``: every held net's wiring against release 1.0's DEF.
-* ``make layout-xor``: the GDS against release 1.0's, layer by layer, outside the patch's region, the spare cells and the pin boxes of every routed net.
+* ``make layout-xor``: the GDS against release 1.0's, layer by layer, outside the patch's region, the spare cells, and the pin boxes and wiring boxes (in release 1.0 and in release 1.2, ``eco/wire_boxes.py``) of every routed net. A released net's old wiring can lie beyond its pin box: on run 16's GDS the differences on M2 to M6 outside the windows all lay within these wiring boxes.
 * The floorplan check counts signal wires and vias on M1 to M5 inside the keep-out, and its scan items leave out the spares by name.
 
 Metal-only trial

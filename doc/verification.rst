@@ -69,8 +69,11 @@ These cover what the sign-off command does not measure. Each is run by ``make`` 
      - the abstract of release 1.1 equals release 1.0's, by the SHA-256 sum of run 11's
      - the abstract with its height grown by one row
    * - ``make layout-xor``, ``make layout-xor-1.1``
-     - KLayout XOR of the GDS of release 1.2 or 1.1 against release 1.0's, layer by layer: no difference outside 20 um of the patch's cells, 2 um of a spare cell, or 5 um of the pins of a net that a stage routed again
+     - KLayout XOR of the GDS of release 1.2 or 1.1 against release 1.0's, layer by layer: no difference outside 20 um of the patch's cells, 2 um of a spare cell, or 5 um of the pins of a net that a stage routed again; for release 1.2 also 5 um of that net's wiring in release 1.0 and in release 1.2
      - a window of 1 um at the die's corner and no rerouted nets
+   * - ``eco/wire_boxes.py`` (the XOR's wiring boxes)
+     - the box of each routed net's points and patches in the DEFs; a listed net found in no DEF, or a statement it cannot read, stops it
+     - a small DEF whose boxes are known, one listed net that it lacks, and one point with a coordinate cut (``make wire-boxes-selftest``)
    * - ``make held-nets``
      - every net of release 1.0's DEF that no stage listed as routed or removed has the same wiring, word for word, in the final DEF; an added or removed net must be listed
      - two small DEFs with one held wire moved, and a DEF cut short inside a net

@@ -67,3 +67,21 @@ spare-leakage:
 spare-inventory:
 	python3 -B scripts/spare_inventory.py $(BUILD)/reports/asap7/kv_slice/spares/7_spare_cells.rpt \
 	  --out doc/spare_inventory.rst
+
+# The wiring boxes of the layout XOR's windows: two nets of a small DEF, one with a patch, give
+# their boxes; a listed net found in no DEF, and a point that cannot be read, stop the script.
+.PHONY: wire-boxes-selftest
+wire-boxes-selftest:
+	rm -rf $(SIM)/wire-boxes && mkdir -p $(SIM)/wire-boxes
+	python3 -B eco/wire_boxes.py --def tests/cases/held_nets_start.def --nets tests/cases/wire_boxes_nets.txt \
+	  --out $(SIM)/wire-boxes/boxes.rpt
+	cmp tests/cases/wire_boxes_expected.rpt $(SIM)/wire-boxes/boxes.rpt
+	{ cat tests/cases/wire_boxes_nets.txt; echo absent; } > $(SIM)/wire-boxes/absent.txt
+	! python3 -B eco/wire_boxes.py --def tests/cases/held_nets_start.def --nets $(SIM)/wire-boxes/absent.txt \
+	  --out $(SIM)/wire-boxes/absent.rpt 2> $(SIM)/wire-boxes/absent.log
+	grep -q "1 listed nets are in none of the DEF files: absent" $(SIM)/wire-boxes/absent.log
+	sed 's/( 9000 3159 ) ( \* 6399 )/( 9000 ) ( * 6399 )/' tests/cases/held_nets_start.def > $(SIM)/wire-boxes/bad.def
+	! python3 -B eco/wire_boxes.py --def $(SIM)/wire-boxes/bad.def --nets tests/cases/wire_boxes_nets.txt \
+	  --out $(SIM)/wire-boxes/bad.rpt 2> $(SIM)/wire-boxes/bad.log
+	grep -q "unread point in held_b" $(SIM)/wire-boxes/bad.log
+	@echo "wire-boxes-selftest: the boxes of a small DEF are as expected, and a missing net and an unread point stop the script, as they must"

@@ -54,10 +54,15 @@ $(FINAL_STAMP): $(STAMPS)/synth.$(SYNTH_HASH) $(STAMPS)/spares.$(SPARES_HASH)
 V12_PATCH_REPORT := $(BUILD)/reports/asap7/kv_slice/v12patch1/7_patch.rpt
 
 .PHONY: layout-xor held-nets
+# A rerouted net's window also takes the box of its wiring in release 1.0 and in release 1.2,
+# since the old wiring that the route removed can lie beyond the net's pin box (run 16's XOR
+# on M2 to M6 outside the windows lay entirely within these boxes).
 layout-xor:
+	python3 -B eco/wire_boxes.py --def $(BASE_1_0_RESULTS)/6_final.def $(V12_RESULTS)/6_final.def \
+	  --nets $(ROUTED_NETS) --out $(V12_REPORTS)/8_wire_boxes.rpt
 	$(call layout_xor,$(PATCH_XOR_MARGIN),$(V12_REPORTS)/8_layout_xor.rpt,$(V12_PATCH_REPORT),$(V12_RESULTS)/6_final.gds,\
 	  $(SPARES_REPORTS)/7_eco_nets.rpt $$(ls $(BUILD)/reports/asap7/kv_slice/v12patch[0-9]*/7_eco_nets.rpt) \
-	  --cells $(SPARES_REPORTS)/7_spare_cells.rpt)
+	  $(V12_REPORTS)/8_wire_boxes.rpt --cells $(SPARES_REPORTS)/7_spare_cells.rpt)
 
 held-nets:
 	python3 -B eco/held_nets.py --start $(BASE_1_0_RESULTS)/6_final.def --final $(V12_RESULTS)/6_final.def \
