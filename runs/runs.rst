@@ -24,11 +24,12 @@ Run  Commit    Stage      Cells    WNS     TNS      Hold     Overflow DRC    Are
 14   --        spares     69,224   +7.9    0        +5.2     --       --     --       --     release 1.2 on the development build; SIGNOFF FAIL, wire copy
 15   92a608e   spares     69,224   --      --       --       --       --     --       --     clean checkout, 1.0 rebuilt; spare stage failed, one marker
 16   300d296   spares     69,224   +6.2    0        +5.2     --       400    7,624    --     run 15's clone; SIGNOFF FAIL: spare M2 pins, dropped macros
+17   c925f8e   spares     69,224   --      --       --       --       --     --       --     spare stage with the spliced check; unfinished in attempt 2
 ==== ========= ========== ======== ======= ======== ======== ======== ====== ======== ====== ==============================================
 
 Cells are the synthesized count. Run 3 (*) was synthesized while the decoder was being changed, so its netlist does not hold the decoder of any commit; run 4 routes it. Area is standard-cell area without fill and taps; utilization counts cells, taps and macros over the core.
 
-Records: `Run 1 and 2 <r01_first_placement.rst>`_, `Run 4 <r04_first_route_signoff.rst>`_, `Run 6 <r06_grid_trial.rst>`_, `Run 7 <r07_full_run.rst>`_, `Runs 8 to 10 <r08_eco_rounds.rst>`_, `Run 11 <r11_clean_signoff.rst>`_, `Run 12 <r12_patch_trial.rst>`_, `Run 13 <r13_release_1_1.rst>`_, `Run 14 <r14_release_1_2_trial.rst>`_, `Run 15 <r15_release_1_2_clean.rst>`_, `Run 16 <r16_release_1_2_signoff.rst>`_.
+Records: `Run 1 and 2 <r01_first_placement.rst>`_, `Run 4 <r04_first_route_signoff.rst>`_, `Run 6 <r06_grid_trial.rst>`_, `Run 7 <r07_full_run.rst>`_, `Runs 8 to 10 <r08_eco_rounds.rst>`_, `Run 11 <r11_clean_signoff.rst>`_, `Run 12 <r12_patch_trial.rst>`_, `Run 13 <r13_release_1_1.rst>`_, `Run 14 <r14_release_1_2_trial.rst>`_, `Run 15 <r15_release_1_2_clean.rst>`_, `Run 16 <r16_release_1_2_signoff.rst>`_, `Run 17 <r17_release_1_2_spares.rst>`_.
 Runs 8 and 9 ran ECO scripts that were changed after them and never committed in those forms, so they name no commit; their record states the differences. Their figures are sign-off's, and run 9's DRC column counts the V1 enclosure markers that the in-session extraction caused.
 Run 7a is run 7's routed database before the ECO, judged by the whole sign-off run; its figures are sign-off's. Run 7's row gives the ECO session's figures after repair, before its detailed route, which did not finish.
 Run 3's density comparison, after three global-route rounds: 141 overflows at 0.60 against 498 at 0.45, and placed slack +54.3 against +3.3 ps, so 0.60 stays.

@@ -54,7 +54,16 @@ Release 1.2 is **not signed off** at this commit. Run 16 ran its stages to the e
 * Macros dropped from a confined session's area, so that nets were routed through them.
 * Spare flip-flops moved too far by the access passes: `make spare-reach` failed, with 37 registers beyond 20 um of a spare flip-flop.
 
-`make layout-xor` also failed outside its windows, not yet traced. The changes since (commits 61095c5, f69f935 and ac58b35) check M2 pin shapes, take XOR2xp5 and XNOR2xp5, keep a dropped cell's layers obstructed, search spare sites within 3.8 um, and put release 1.0's filler cells back away from the spares. They were tried on the stage's placement only. The item stands in `signoff/pending` under `release-1.2`.
+* Corner-spacing markers between routed and held nets, which the scratch sessions' router does not check against special wiring.
+
+`make layout-xor` also failed outside its windows: in the fill, which the spare stage and the patch refilled whole, and in released nets' old wiring beyond their pin boxes. The changes since:
+
+* Commits 61095c5, f69f935 and ac58b35 check M2 pin shapes, take XOR2xp5 and XNOR2xp5, keep a dropped cell's layers obstructed, search spare sites within 3.8 um, and put release 1.0's fill cells back away from the spares.
+* Commit c925f8e checks the spliced wiring after each confined attempt with every net a regular net, as sign-off does, and routes the nets it names again (on run 16's database it found 565 markers).
+* Commit c0d2c0f keeps the fill in the patch rounds.
+* Commit 9a37577 gives the XOR a window around each routed net's wiring in release 1.0 and 1.2. With it, run 16's GDS differs outside the windows only on the device layers and M1, and the only cells of run 16's DEF that differ from release 1.0's outside the windows are fill cells.
+
+[Run 17](runs/r17_release_1_2_spares.rst) ran the spare stage with all of these from the same clean clone. It was still in its second routing attempt, after more than four hours, when this commit was made, so none of these changes has been judged by a sign-off run. The item stands in `signoff/pending` under `release-1.2`.
 
 Release 1.2's targets in run 16 (commit 300d296, `--record --out build/signoff-r16`; figures in `runs/signoff.csv` under `kv_slice-1.2`):
 
