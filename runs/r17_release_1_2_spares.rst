@@ -34,12 +34,13 @@ Attempt          Waves    Sessions     Wires copied            Result
 ================ ======== ============ ======================= ===================================================
 1 (4 iterations) 11       29, 8 not    116                     the spliced check: 229 markers, 67 of them on
                           clean                                routed nets or new cells, 39 nets named
-2 (12)           9 or     30 or more   143 or more             unfinished when this record was written
-                 more
+2 (12)           11 or    35 in waves  140 in waves 1 to 10    unfinished: wave 11's one session at 18 GB after
+                 more     1 to 10, 3                           34 minutes, at 12:00 UTC, 4 h 28 min into the stage
+                          not clean
 ================ ======== ============ ======================= ===================================================
 
-Attempt 1 took 95 minutes; most of its waves held one or two sessions around released nets whose windows were larger than 2,500 um2, so they ran one after another.
-Attempt 2's sessions each take up to twelve router iterations, and one session of its seventh wave ran for 40 minutes at 12.5 GB.
+Attempt 1 took 95 minutes. Waves 4 to 11 held one or two sessions each, most of them around one net whose window alone passed 2,500 um2 (up to 86.7 x 79.5 um), and such windows overlap, so they ran one after another.
+Attempt 2's sessions each take up to twelve router iterations; one session of its seventh wave ran for 40 minutes at 12.5 GB, and the one of its eleventh wave for more than 34 minutes at 18 GB. Three sessions of waves 1, 2 and 7 were not clean, so a third attempt was to follow.
 
 Layout XOR windows
 ------------------
