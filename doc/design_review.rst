@@ -177,7 +177,7 @@ Release 1.2 adds spare cells to release 1.0's routed database and makes release 
      - Spare sites screened on M1 and V1 screen out nothing, since signal routing starts at M2. Where the held M2 wires leave an input pin no free track, the route stops with DRT-1231 or leaves an open.
      - serious
      - Spare sites are chosen by pin access: every input and tie pin needs an M2 track over it that no other net's M2 wire or V1 and V2 landing takes within a via's reach. A spare without one moves, pass by pass, and if it still has none the route releases the nets that block it. A held net that blocks a new cell's pin in a patch round, or crosses a new cell, is released and routed again, and listed with that pin. Run 16's sign-off run found that a pin shape on M2 (XOR2x1, XNOR2x1, SDFHx1) shorts a held M2 wire over it whatever track is free; another net's M2 shape within the M2 spacing of a new cell's M2 shapes now blocks the cell too.
-     - the spare stage's access passes (``7_spares.rpt``), the released nets in the routed lists, and the routing, DRC and LVS checks of the release 1.2 configuration (run 16 failed them; run 17, the changed stage, had not finished its route when this was written)
+     - the spare stage's access passes (``7_spares.rpt``), the released nets in the routed lists, and the routing, DRC and LVS checks of the release 1.2 configuration (run 16 failed them; run 17, the changed stage, was stopped in its route's second attempt)
    * - 25
      - The nets of a start cell resized in place are held. An upsize moves the cell's pin shapes while its nets keep wires that end on the old pins, so the routing check finds opens or shorts and LVS fails.
      - serious

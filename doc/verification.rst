@@ -94,7 +94,7 @@ On run 11, the whole ``make signoff`` from a clean checkout, every own check pas
 On the release 1.1 RTL, ``make bench-8`` passed all ten runs, the drop run included.
 On run 13, release 1.1 from a clean checkout, bench-8, the four-state reset check, the scan shift (527 bits through eight chains, chain 1 of 447), the floorplan check, the clock reports (skew 31.6, 35.3 and 39.0 ps), the abstract check, the abstract's equality with release 1.0's and the model comparison passed. The layout XOR failed on 13 routing and via layers away from the patch (Run 13), and stands in the pending list. The self-tests of the abstract comparison and of the patch's bound were run on run 12's build, and that of the XOR (``make layout-xor-selftest``) on run 13's, and each failed as it must.
 
-The self-tests of the keep-out wire count, the spare reach (on test clusters added to the placed database) and the held-net comparison run in CI, and each failed as it must on a clean checkout of this release's code. On run 14's development build the spare reach failed on its database (50 registers up to 29.2 um from a spare flip-flop, after three were taken out), the held-net comparison passed on the spare and patch stages, the clock reports passed once they left out the spare flip-flops, and the scan shift (527 bits through eight chains) and the floorplan check passed. Run 15 did not reach the own checks, since its spare stage failed. Run 16 (commit 300d296) ran them all on release 1.2's database: the held-net comparison passed on the spare stage (71,293 nets), the patch (71,230) and the trial (71,368), and the 8-bank bench, reset, scan shift, floorplan, clock, abstract and model checks passed. The spare reach failed (37 registers beyond 20 um of a spare flip-flop, up to 25.7 um), and so did the layout XOR (16 layers differ outside its windows, not yet traced). The sign-off run's routing, DRC and LVS checks found spare pins on M2 over held M2 wires, which the spare stage's access check did not look for, and routes through macros that a confined session had dropped; neither own check had looked for these. The access check now takes a new cell's M2 pin and obstruction shapes; the changed stage has been tried on its placement only, which the record of run 16 lists. The routing check's corner-spacing markers between routed and held nets were missed by the confined sessions' router, which checks no corner spacing against the held nets' special wiring; the spare and patch stages now check the spliced wiring after each attempt with every net a regular net (on run 16's patched database: 565 markers, 154 nets named; in run 17's first attempt: 229 markers, 39 nets named). The layout XOR's windows now take each routed net's wiring boxes; on run 16's GDS the differences outside them shrank from 16 layers to the device layers and M1 of the refilled fill. Run 17 had not finished the spare stage when this was written.
+The self-tests of the keep-out wire count, the spare reach (on test clusters added to the placed database) and the held-net comparison run in CI, and each failed as it must on a clean checkout of this release's code. On run 14's development build the spare reach failed on its database (50 registers up to 29.2 um from a spare flip-flop, after three were taken out), the held-net comparison passed on the spare and patch stages, the clock reports passed once they left out the spare flip-flops, and the scan shift (527 bits through eight chains) and the floorplan check passed. Run 15 did not reach the own checks, since its spare stage failed. Run 16 (commit 300d296) ran them all on release 1.2's database: the held-net comparison passed on the spare stage (71,293 nets), the patch (71,230) and the trial (71,368), and the 8-bank bench, reset, scan shift, floorplan, clock, abstract and model checks passed. The spare reach failed (37 registers beyond 20 um of a spare flip-flop, up to 25.7 um), and so did the layout XOR (16 layers differ outside its windows, not yet traced). The sign-off run's routing, DRC and LVS checks found spare pins on M2 over held M2 wires, which the spare stage's access check did not look for, and routes through macros that a confined session had dropped; neither own check had looked for these. The access check now takes a new cell's M2 pin and obstruction shapes; the changed stage has been tried on its placement only, which the record of run 16 lists. The routing check's corner-spacing markers between routed and held nets were missed by the confined sessions' router, which checks no corner spacing against the held nets' special wiring; the spare and patch stages now check the spliced wiring after each attempt with every net a regular net (on run 16's patched database: 565 markers, 154 nets named; in run 17's first attempt: 229 markers, 39 nets named). The layout XOR's windows now take each routed net's wiring boxes; on run 16's GDS the differences outside them shrank from 16 layers to the device layers and M1 of the refilled fill. Run 17 was stopped in the spare stage's second attempt.
 
 Clock pin slew and the port registers' offsets from the mean arrival are judged by the sign-off command's clocks check, and the SDC sets no slew limit on clock paths, so the clock reports leave them out.
 ``make drop-estimate`` gives the static drop of the placed database before routing, with 2.5 mW in each macro and the cells' power of the last sign-off run spread by area. It is an estimate and judges nothing.

@@ -4,7 +4,7 @@ Run 17: release 1.2's spare stage with the spliced check (unfinished)
 Run 17 is release 1.2's spare stage at commit c925f8e, in the clean clone of runs 15 and 16, with every change made since run 16: the M2 shape check, XOR2xp5 and XNOR2xp5, obstructions for cells that reach into a session, the bounded site search, the fill cells kept away from the spares, and the check of the spliced wiring after each attempt.
 The rebuilt release 1.0 base and the synthesis of run 15 were kept by their stamps.
 Before the stage ended, the clone took commits c0d2c0f and 9a37577, which change the patch rounds' fill and the layout XOR's windows; neither changes an input of the spare stage (its hash is the same at both commits).
-The stage had not ended when this record was written, so there is no release 1.2 sign-off result from it.
+The stage did not end: it was stopped in the fourteenth wave of its second attempt, so there is no release 1.2 sign-off result from it.
 
 A first start at commit ca93419 was stopped after 14 minutes, in its first wave, to take the spliced check (below).
 
@@ -34,13 +34,13 @@ Attempt          Waves    Sessions     Wires copied            Result
 ================ ======== ============ ======================= ===================================================
 1 (4 iterations) 11       29, 8 not    116                     the spliced check: 229 markers, 67 of them on
                           clean                                routed nets or new cells, 39 nets named
-2 (12)           11 or    35 in waves  140 in waves 1 to 10    unfinished: wave 11's one session at 18 GB after
-                 more     1 to 10, 3                           34 minutes, at 12:00 UTC, 4 h 28 min into the stage
-                          not clean
+2 (12)           14 or    39 in waves  148 in waves 1 to 13    unfinished: wave 14's one session at 13.8 GB after
+                 more     1 to 13, 4                           25 minutes, at 12:48 UTC, 5 h 16 min into the stage;
+                          not clean                            stopped there
 ================ ======== ============ ======================= ===================================================
 
 Attempt 1 took 95 minutes. Waves 4 to 11 held one or two sessions each, most of them around one net whose window alone passed 2,500 um2 (up to 86.7 x 79.5 um), and such windows overlap, so they ran one after another.
-Attempt 2's sessions each take up to twelve router iterations; one session of its seventh wave ran for 40 minutes at 12.5 GB, and the one of its eleventh wave for more than 34 minutes at 18 GB. Three sessions of waves 1, 2 and 7 were not clean, so a third attempt was to follow.
+Attempt 2's sessions each take up to twelve router iterations; one session of its seventh wave ran for 40 minutes at 12.5 GB, and the one of its eleventh wave for about 40 minutes at 18 GB. Four sessions, of waves 1, 2, 7 and 11, were not clean, so a third attempt was to follow. The run was stopped in wave 14, when the session ended.
 
 Layout XOR windows
 ------------------

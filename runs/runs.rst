@@ -24,7 +24,7 @@ Run  Commit    Stage      Cells    WNS     TNS      Hold     Overflow DRC    Are
 14   --        spares     69,224   +7.9    0        +5.2     --       --     --       --     release 1.2 on the development build; SIGNOFF FAIL, wire copy
 15   92a608e   spares     69,224   --      --       --       --       --     --       --     clean checkout, 1.0 rebuilt; spare stage failed, one marker
 16   300d296   spares     69,224   +6.2    0        +5.2     --       400    7,624    --     run 15's clone; SIGNOFF FAIL: spare M2 pins, dropped macros
-17   c925f8e   spares     69,224   --      --       --       --       --     --       --     spare stage with the spliced check; unfinished in attempt 2
+17   c925f8e   spares     69,224   --      --       --       --       --     --       --     spare stage with the spliced check; stopped in attempt 2
 ==== ========= ========== ======== ======= ======== ======== ======== ====== ======== ====== ==============================================
 
 Cells are the synthesized count. Run 3 (*) was synthesized while the decoder was being changed, so its netlist does not hold the decoder of any commit; run 4 routes it. Area is standard-cell area without fill and taps; utilization counts cells, taps and macros over the core.
