@@ -40,7 +40,7 @@ Attempt          Waves    Sessions     Wires copied            Result
 ================ ======== ============ ======================= ===================================================
 
 Attempt 1 took 95 minutes. Waves 4 to 11 held one or two sessions each, most of them around one net whose window alone passed 2,500 um2 (up to 86.7 x 79.5 um), and such windows overlap, so they ran one after another.
-Attempt 2's sessions each take up to twelve router iterations; one session of its seventh wave ran for 40 minutes at 12.5 GB, and the one of its eleventh wave for about 40 minutes at 18 GB. Four sessions, of waves 1, 2, 7 and 11, were not clean, so a third attempt was to follow. The run was stopped in wave 14, when the session ended.
+Attempt 2's sessions each take up to twelve router iterations; one session of its seventh wave ran for 40 minutes at 12.5 GB, and the one of its eleventh wave for about 40 minutes at 18 GB. Four sessions, of waves 1, 2, 7 and 11, were not clean, so a third attempt was to follow. The run was stopped in wave 14.
 
 Layout XOR windows
 ------------------

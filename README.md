@@ -63,7 +63,7 @@ Release 1.2 is **not signed off** at this commit. Run 16 ran its stages to the e
 * Commit c0d2c0f keeps the fill in the patch rounds.
 * Commit 9a37577 gives the XOR a window around each routed net's wiring in release 1.0 and 1.2. With it, run 16's GDS differs outside the windows only on the device layers and M1, and the only cells of run 16's DEF that differ from release 1.0's outside the windows are fill cells.
 
-[Run 17](runs/r17_release_1_2_spares.rst) ran the spare stage with all of these from the same clean clone. It was stopped in its second routing attempt, 5 h 16 min into the stage, when the working session ended, so none of these changes has been judged by a sign-off run. The item stands in `signoff/pending` under `release-1.2`.
+[Run 17](runs/r17_release_1_2_spares.rst) ran the spare stage with all of these from the same clean clone. It was stopped in its second routing attempt, 5 h 16 min into the stage, so none of these changes has been judged by a sign-off run. The item stands in `signoff/pending` under `release-1.2`.
 
 Release 1.2's targets in run 16 (commit 300d296, `--record --out build/signoff-r16`; figures in `runs/signoff.csv` under `kv_slice-1.2`):
 
