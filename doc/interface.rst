@@ -79,7 +79,7 @@ A slot with valid low is never a packet, whatever its tag.
 * Hop count 0: the slice takes the packet. It loads its head registers at the end of the cycle in which the packet is at the west pins, and the slot leaves the east pins with valid low and tag 0.
 * Any other hop count: the slot is passed on with the hop count decremented by one, so it leaves with tag ``{1, hop - 1}`` and its data unchanged.
 
-The fields for head ``h`` are in chunk ``h`` of the packet's data, in bits ``64h + 15`` to ``64h``:
+The fields for head ``h`` are in bits ``64h + 15`` to ``64h`` of the packet's data, in both builds:
 
 ===== ============ ================================================================
 Bits  Field        Effect when update is 1
@@ -122,7 +122,7 @@ Drop
   A schedule drops a word at its last reader. The stations of downstream slices load data only for a valid slot, so they stop loading the word, and the slot is free again.
 
 Pass-through
-  A slot that is neither appended, read, dropped nor taken as a packet leaves with its valid, its data and its tag unchanged, except that the hop count of a passed packet is decremented and a slot with valid low leaves with tag 0.
+  A slot that is neither appended, read, dropped nor taken as a packet leaves with its valid and its tag unchanged, and a valid one with its data, except that the hop count of a passed packet is decremented and a slot with valid low leaves with tag 0.
 
 East port data
   ``stream_out_data`` is defined in every cycle. For a slot that is read, it is the read data. For any other slot that is valid at the west pins, it is the slot's data.
@@ -144,9 +144,12 @@ Where two requests meet on one row, head or slot, the outcome is as follows.
    * - Read in the same instruction as an append of that row
      - The read returns the row's old content.
      - ``test=hazard``
-   * - Read one cycle after an append of that row
+   * - Read one cycle after an append that writes that row
      - The part of the read data that comes from that row is unknown. Schedules must avoid this case.
      - ``test=hazard``
+   * - Read one cycle after an append of that row that writes nothing (slot with valid low, or append dropped by a load)
+     - The read returns the row's content.
+     - ``test=hazard``, ``test=random``, with valid low only
    * - Read two or more cycles after an append of that row
      - The read returns the appended word.
      - ``test=hazard``
@@ -232,16 +235,17 @@ Port                     Effect of ``rst_n`` low in cycles ``a`` to ``b``
 ``stream_in_*``          words at the west pins in cycles ``a`` to ``b + 2`` are dropped
 ``stream_out_valid``     low from cycle ``a + 3`` until the first slot after the reset arrives
 ``stream_out_tag``       0 whenever ``stream_out_valid`` is low
-``stream_out_data``      not defined from cycle ``a + 1`` until the first slot after the reset arrives
+``stream_out_data``      not defined from cycle ``a + 3`` until the first slot after the reset arrives
 ======================== ============================================================================
 
-The minimum reset length is one cycle. A one-cycle pulse of ``rst_n`` gives one cycle of internal reset, which clears every register that needs it, since every clock gate is open while the internal reset is asserted.
+The minimum reset length is one cycle. A one-cycle pulse of ``rst_n`` gives one cycle of internal reset, which clears every register that needs it, since every clock gate in front of registers is open while the internal reset is asserted.
 
 Scan
 ----
 
 The slice has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted on the rising edge of ``clk`` while ``scan_en`` is high, at up to 100 MHz.
 The chains are built of SDFH flip-flops, which have only an inverted output, so a bit leaves a chain of ``n`` stages ``n`` cycles after it enters, inverted if ``n`` is odd.
+A scan shift leaves every register and the memory content undefined, so the slice is reset before functional use.
 
 ``scan_en`` reaches every scan multiplexer and the test enable of every clock gate, a tree that is not timed in one cycle of the functional clock.
 The tester must hold ``scan_en`` stable for at least 6 clock cycles before any rising edge of ``clk`` that uses its new value: after it rises, the first shift edge is the sixth or later, and after it falls, the first capture edge is the sixth or later.

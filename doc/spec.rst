@@ -131,7 +131,7 @@ Each path has room for one more station. The first candidate is a station betwee
 
 A read sees an append whose instruction is at least two cycles older.
 A read in the same instruction as an append sees the old row, because segment 1 reads at the end of ``t + 2`` and writes at the end of ``t + 3``.
-A read one cycle after an append of the same row meets the write on one clock edge in one macro, and its data from that row is undefined.
+A read one cycle after an append that writes the same row meets the write on one clock edge in one macro, and its data from that row is undefined.
 The macro model returns unknown bits there, and the compiler's schedule must avoid the case.
 
 Configuration

@@ -32,6 +32,8 @@ Bench runs
 Every run asserts the stream latency of 3 cycles and the read latency of 5 cycles.
 The workload run prints the figures that the specification's goals bound. It issues no drop, since a drop takes the read field and the throughput goal counts a read in every cycle of the measured window.
 The drop run also fails unless some valid word was dropped and the next slice took exactly the packets that left with hop count 0.
+No run reads a row one cycle after a load dropped an append of a valid slot to it.
+The model leaves ``stream_out_data`` unjudged from cycle ``a + 1`` while ``rst_n`` is low from cycle ``a``, so the data passed or read in cycles ``a + 1`` and ``a + 2``, which the interface specification (Reset) defines, is not checked.
 The sign-off command runs all ten on the RTL, with coverage and mutants, and on the synthesized and final netlists.
 
 Own checks
